@@ -1,0 +1,255 @@
+Azov-HGE interface
+==================
+
+This document gives what you see at the ports and registers of ``azov_hge``
+and of its partition ``hge_level``. Number formats and the encoding itself are
+in :doc:`specification`.
+
+Top ports
+---------
+
+All inputs are sampled and all outputs driven by registers on the rising edge
+of their clock. Every port except the clocks and the scan ports is on
+``clk``, apart from the register port, which is on ``clk_reg``.
+
+=============== === ===== =====================================================
+Port            Dir Width Meaning
+=============== === ===== =====================================================
+``clk``         in  1     core clock, 1.0 GHz (100 MHz in shift)
+``rst_n``       in  1     core reset, asynchronous, active low
+``ray_valid``   in  1     a ray is offered
+``ray_ready``   out 1     the ray port accepts a ray in this cycle
+``ray_data``    in  144   ray, fields below
+``feat_valid``  out 1     a sample's features are offered
+``feat_ready``  in  1     the MLP takes them in this cycle
+``feat_data``   out 288   features and tag, fields below
+``clk_reg``     in  1     register clock, 200 MHz, asynchronous to ``clk``
+``rst_reg_n``   in  1     register-domain reset, asynchronous, active low
+``reg_req``     in  1     access request (level)
+``reg_we``      in  1     1 for a write
+``reg_addr``    in  24    32-bit word address
+``reg_wdata``   in  32    write data
+``reg_ack``     out 1     access done (level)
+``reg_rdata``   out 32    read data, valid while ``reg_ack`` is high
+``scan_en``     in  1     shift enable
+``test_mode``   in  1     clock gates open, resets from the pins
+``scan_in``     in  N     one input a chain
+``scan_out``    out N     one output a chain
+=============== === ===== =====================================================
+
+``N`` is set by the flip-flop counts and stands in ``rtl/hge_pkg.sv``. In the
+RTL the scan outputs are tied low and the chains are stitched after placement.
+
+A transfer takes place on a rising edge of ``clk`` at which valid and ready are
+both high. A valid is never withdrawn, and its data never changes, until the
+transfer. ``ray_ready`` may rise and fall without a ray offered.
+
+Ray fields
+~~~~~~~~~~
+
+============ =================================================
+Bits         Field
+============ =================================================
+15:0         ray id
+31:16        first step index
+47:32        step count ``n``
+63:48        origin x, u0.16
+79:64        origin y
+95:80        origin z
+111:96       step x, signed, LSB 2^-20 of the cube edge
+127:112      step y
+143:128      step z
+============ =================================================
+
+Feature fields
+~~~~~~~~~~~~~~
+
+============== =================================================
+Bits           Field
+============== =================================================
+32k+15:32k     level ``k`` feature 0, s16 (Q8.8), k = 0 to 7
+32k+31:32k+16  level ``k`` feature 1
+271:256        ray id
+287:272        step index ``(first + i) mod 2^16``
+============== =================================================
+
+``ray_ready`` is low while ``pause`` is set, while BIST runs, while the core is
+in reset and until every partition has left reset, and while the marcher has no
+room. ``feat_valid`` is low while the core is in reset.
+
+Register port
+-------------
+
+The register port uses a four-phase handshake on ``clk_reg``:
+
+1. You drive ``reg_addr``, ``reg_we`` and ``reg_wdata`` and raise ``reg_req``,
+   and hold all four until you see ``reg_ack`` high.
+2. The block performs the access and raises ``reg_ack``. For a read,
+   ``reg_rdata`` is valid while ``reg_ack`` is high. For a write it is 0.
+3. You lower ``reg_req``.
+4. The block lowers ``reg_ack``. Raise ``reg_req`` again only after
+   ``reg_ack`` is low.
+
+Every access completes in a bounded time, whatever the ray and feature ports
+do, because an access that the block can't perform now is refused.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are 32-bit word addresses. Unlisted addresses read as 0 and ignore
+writes, without an error.
+
+================== ============= ==== ==========================================
+Address            Name          Type Contents
+================== ============= ==== ==========================================
+0x000000           ``CTRL``      RW   bit 0 ``pause``, bit 1 ``bist_start``
+                                      (write 1, reads 0)
+0x000001           ``STATUS``    RO/  bit 0 ``idle``, bit 1 ``error`` (write 1
+                                 W1C  to clear), bit 2 ``bist_busy``, bit 3
+                                      ``bist_done``, bit 4 ``bist_fail``
+                                      (any macro), bit 5 ``ready`` (every
+                                      partition out of reset)
+0x000002           ``BIST_GRID`` RO   bits 7:0, fail bit of grid macro 0 to 7
+0x000003           ``BIST_LO``   RO   bits 8k+7:8k, level k bank fail bits,
+                                      k = 0 to 3
+0x000004           ``BIST_HI``   RO   the same for levels 4 to 7
+0x000008 + k       ``RES[k]``    RW   bits 11:0, resolution of level k
+0x010000 + w       ``GRID[w]``   RW   occupancy word w, 0 to 8,191
+0x100000 + 65536 k ``TABLE[k]``  RW   entry h (0 to 8,191) of level k,
++ h                                   bits 7:0 ``e0``, bits 15:8 ``e1``
+================== ============= ==== ==========================================
+
+``CTRL``, ``STATUS`` and the BIST fail registers can be read and written at
+any time. ``RES``, ``GRID`` and ``TABLE`` accesses and a ``bist_start`` are
+performed only while ``pause`` is set and ``idle`` is high. Any other such
+access is refused: it is acknowledged with read data 0, changes nothing, and
+sets ``error``. A ``CTRL`` write always updates ``pause``, and it starts BIST
+only when it writes ``pause`` as 1 while ``idle`` is high. ``error`` stays set
+until you write 1 to ``STATUS`` bit 1.
+
+``idle`` is high when no ray is held by the ray port or the marcher, no sample
+is in the partitions or the realignment buffer, ``feat_valid`` is low and BIST
+is not running. After you set ``pause``, ``idle`` rises once every accepted
+ray has been marched and every sample has left the feature port. If the MLP
+holds ``feat_ready`` low, ``idle`` stays low and table accesses are refused,
+while ``STATUS`` reads still complete.
+
+BIST
+~~~~
+
+Write ``CTRL`` with ``pause`` and ``bist_start`` set while the block is idle.
+``bist_busy`` is then high until the March C- sequence has run on all 72
+macros, and ``bist_done`` is set at its end. The fail bits are cleared at the
+start and each is set if its macro ever returned a wrong word. While BIST runs
+``idle`` is low, so table, grid and resolution accesses are refused and the ray
+port stays closed. At the end every table entry and every grid bit is 0.
+
+Requests that meet
+------------------
+
+====================================== ========================================
+Case                                   Outcome
+====================================== ========================================
+Table, grid or resolution access while refused with ``error``; samples are
+rays are in flight                     unaffected
+BIST start while not paused or not     refused with ``error``
+idle
+Table access while BIST runs           refused with ``error``
+``pause`` written while a ray is       the ray port closes from the next
+offered                                cycle; rays accepted before are
+                                       marched and leave the feature port
+Two accesses to one table entry        served in the order the host issues
+                                       them (one access is outstanding)
+Samples of different rays on one bank  served oldest first; merged reads give
+word                                   the same data to all
+``STATUS`` write 1 to ``error`` while  the clear wins over a refusal in the
+another refusal is reported            same cycle, which cannot happen with
+                                       one outstanding access
+====================================== ========================================
+
+Resets
+------
+
+Both resets are asynchronous inputs, active low. Each is synchronized into the
+clocks it resets, and every flip-flop is reset synchronously.
+
+Core reset alone (``rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core reset is stretched to at least eight ``clk`` cycles, however short
+the pulse. It
+
+- drops every sample in flight and any held ray, and aborts BIST;
+- holds ``ray_ready`` and ``feat_valid`` low, and keeps ``ray_ready`` low
+  until every partition has left reset;
+- sets ``pause`` to 1 and clears ``error``, ``bist_done``, the fail bits and
+  every level resolution, so you must reload the resolutions and clear
+  ``pause`` before sending rays;
+- keeps the table and grid contents, except after an aborted BIST, which leaves
+  them undefined.
+
+The register handshake is not reset by the core reset. An access that the core
+had received but not performed is performed once every partition has left
+reset, and is then acknowledged as usual. An access already acknowledged is
+not repeated.
+
+Register-domain reset alone (``rst_reg_n``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register-domain reset is stretched to at least four ``clk_reg`` cycles. It
+clears ``reg_ack`` and the handshake registers of both clock domains, and the
+``clk`` side's copy is held in reset by the stretched signal, so an old request
+can never be seen as new. The host's access in progress is abandoned: if the
+core had already performed it, its effect stands, otherwise it is never
+performed, and it is not acknowledged. Repeat it after the reset. Samples,
+``pause``, resolutions, tables and the grid are unaffected.
+
+The first cycle after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ray offered in the first ``clk`` cycle after ``rst_n`` rises is accepted
+once the ray port opens (after the stretch, the partitions' reset and a
+cleared ``pause``). A register request raised in the first ``clk_reg`` cycle
+after ``rst_reg_n`` rises is performed once the stretched reset ends, and
+acknowledged then.
+
+Partition ports
+---------------
+
+Every port is on the edge that faces the spine and is registered inside the
+partition.
+
+=================== === ===== ================================================
+Port                Dir Width Meaning
+=================== === ===== ================================================
+``clk``             in  1     core clock
+``rst``             in  1     synchronous reset, active high
+``smp_valid``       in  1     a sample
+``smp_pos``         in  60    x ``[19:0]``, y ``[39:20]``, z ``[59:40]``, u0.20
+``smp_credit``      out 1     one input FIFO entry freed (one-cycle pulse)
+``res_valid``       out 1     a result, in sample order, never stalled
+``res_feat``        out 32    feature 0 ``[15:0]``, feature 1 ``[31:16]``
+``cfg_req``         in  1     one-cycle request, one outstanding
+``cfg_we``          in  1     1 for a write
+``cfg_addr``        in  16    bit 15 set: the resolution register;
+                              otherwise bits 12:0 are a table index
+``cfg_wdata``       in  32    entry in bits 15:0, or resolution in 11:0
+``cfg_ack``         out 1     one-cycle completion
+``cfg_rdata``       out 32    read data with ``cfg_ack``, 0 after a write
+``bist_mode``       in  1     BIST owns the banks; fail bits clear as it rises
+``bist_valid``      in  1     one March operation on every bank
+``bist_we``         in  1     1 to write, 0 to read
+``bist_addr``       in  8     word
+``bist_data``       in  1     every bit of the written or expected word
+``bist_check``      in  1     compare this read
+``bist_fail``       out 8     sticky fail bit of each bank
+``scan_en``         in  1     shift enable
+``test_mode``       in  1     clock gates open
+``scan_in``         in  NP    one input a chain
+``scan_out``        out NP    one output a chain
+=================== === ===== ================================================
+
+The top sends at most 16 samples beyond the credits it has received, so the
+input FIFO never overflows. A table write is a read-modify-write of the bank
+word. The top sends ``cfg_req`` and BIST operations only while the partition
+holds no sample.

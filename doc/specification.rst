@@ -1,0 +1,249 @@
+Azov-HGE specification
+======================
+
+Azov-HGE marches rays through an occupancy grid and encodes every sample that
+survives with an eight-level multiresolution hash grid. It is one hardened
+block of a render cluster, built in ASAP7 for a 1.0 GHz core clock. You feed it
+rays on a 144-bit valid/ready port and it returns, for each occupied sample,
+two 16-bit features from each of the eight levels on a 288-bit valid/ready port
+to the MLP. Tables, grid and level resolutions are loaded between frames
+through a register port on its own clock.
+
+The block has two levels of hierarchy. The top ``azov_hge`` holds the marcher,
+the occupancy grid, the spine, the realignment buffer, the register port and
+the BIST controller. Eight copies of the partition ``hge_level`` (``u_level0``
+to ``u_level7``, level 0 the coarsest) each hold one level's hash table and
+interpolation datapath.
+
+The ports and registers are defined in the interface document
+(:doc:`interface`). This document defines the function bit-exactly, the
+pipeline, the floorplan and the clocking. The reference model in ``model/``
+implements both the numbers and the cycle behaviour described here.
+
+Targets
+-------
+
+=============================== ===========================================
+Item                            Target
+=============================== ===========================================
+Core clock ``clk``              1.0 GHz at SS, 0.63 V, 100 C (func, bist)
+Register clock ``clk_reg``      200 MHz, asynchronous to ``clk``
+Scan shift                      100 MHz on both clocks
+Sustained throughput            at least 700 samples per 1,000 cycles
+Peak throughput                 at least 990 samples per 1,000 cycles
+Latency, lone sample            at most 28 cycles, port to port
+BIST                            March C- on all 72 macros in 6,000 cycles
+Scan chains                     at most 350 flip-flops each
+Clock insertion delay           at most 595 ps, skew 100 ps, both levels
+SLVT share                      at most 28% of cells at each level
+Static IR drop                  3% per rail: partition 1.0%, top 2.0%
+=============================== ===========================================
+
+Number formats
+--------------
+
+============================ ============ =====================================
+Quantity                     Format       Meaning
+============================ ============ =====================================
+Ray origin, per axis         u0.16        fraction of the unit cube
+Ray step, per axis           s16, LSB     signed, cube widths per sample
+                             2^-20
+Sample position, per axis    u0.20        fraction of the unit cube
+Level resolution ``R``       u12          cells per cube edge, 0 to 4095
+Cell coordinate              u12          ``floor(p * R)``
+Cell fraction                u0.8         weight of the upper corner
+Corner weight                u25          ``wx * wy * wz``, at most 2^24
+Table feature                s8           two per entry
+Output feature               s16 (Q8.8)   interpolated table feature
+============================ ============ =====================================
+
+Marcher
+-------
+
+A ray is accepted on the ray port and decoded into ray id, first step index
+``first``, step count ``n``, origin ``O`` and step ``S`` (field positions in
+:doc:`interface`). The marcher forms the positions
+
+    ``P_i = (O << 4) + i * S``, for ``i = 0, 1, ..., n - 1``,
+
+per axis, as exact integers in units of 2^-20. Sample ``i`` lies inside the
+cube when all three axes satisfy ``0 <= P_i < 2^20``. Because the origin is
+always inside and the positions are exactly linear in ``i``, the inside samples
+form one run that starts at ``i = 0``. The marcher therefore ends the ray at
+its first sample outside the cube, or after ``n`` samples. A ray with
+``n = 0`` produces no sample.
+
+The marcher tests one sample per cycle. A sample inside the cube is looked up
+in the occupancy grid at cell ``(cx, cy, cz) = (P_x[19:14], P_y[19:14],
+P_z[19:14])``. The sample survives when that cell's bit is set. Its step index
+is ``(first + i) mod 2^16``, so the index wraps after 0xFFFF and a ray that
+crosses the wrap carries the same index twice (an index is not unique within a
+ray of more than 65,536 samples either).
+
+Occupancy grid
+--------------
+
+The grid holds one bit for each of the 64^3 cells, in eight 256 x 128
+macros. Cell ``(cx, cy, cz)`` has the bit index ``g = cz * 4096 + cy * 64 +
+cx``. Its macro is ``g[17:15]``, its word ``g[14:7]`` and its bit ``g[6:0]``.
+The register port sees the grid as 8,192 32-bit words, word ``w`` holding
+cells ``32 w`` to ``32 w + 31``, bit ``j`` of the word being cell ``32 w + j``.
+
+Level encoding
+--------------
+
+Each partition holds one level ``k`` with its resolution ``R_k`` and an
+8,192-entry table ``T_k``. Entry ``T_k[h]`` holds two signed 8-bit features
+``e0`` (bits 7:0) and ``e1`` (bits 15:8).
+
+Scale
+~~~~~
+
+Per axis, ``u = p * R`` (20 x 12 bits, 32-bit product). The cell coordinate is
+``c = u[31:20]`` and the fraction ``f = u[19:12]``.
+
+Corners and weights
+~~~~~~~~~~~~~~~~~~~
+
+Corner ``j = dx + 2 dy + 4 dz`` (``dx, dy, dz`` in 0, 1) has the integer
+coordinates ``(cx + dx, cy + dy, cz + dz)``, each up to 4096 (13 bits). Its
+weight is ``w_j = wx * wy * wz`` with ``wx = f_x`` when ``dx = 1`` and
+``wx = 256 - f_x`` when ``dx = 0``, likewise for y and z. The eight weights of
+a sample add up to exactly 2^24.
+
+Hash, bank, word and lane
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The corner's table index is
+
+    ``h = (x XOR (y * 2654435761) XOR (z * 805459861)) mod 8192``
+
+on its 13-bit coordinates (the primes of the multiresolution hash encoding in
+*Instant Neural Graphics Primitives with a Multiresolution Hash Encoding*,
+section 3). Only the low 13 bits of each product matter, so the multipliers
+reduce to 6577 and 6037.
+
+The table is spread over eight 256 x 64 banks. An index's word is ``h[12:5]``
+and its lane ``h[4:3]`` (entry bits ``16 lane + 15`` to ``16 lane``). Its bank
+is ``h[2:0]`` with the two upper bits folded with the upper index bits:
+
+    ``bank[0] = h[0]``
+
+    ``bank[1] = h[1] XOR h[4] XOR h[6] XOR h[8] XOR h[10] XOR h[12]``
+
+    ``bank[2] = h[2] XOR h[3] XOR h[5] XOR h[7] XOR h[9] XOR h[11]``
+
+The fold is needed for rays whose step is a multiple of eight cells at a level.
+With the plain bank ``h[2:0]`` such a ray keeps the same residues of x, y and z
+modulo 8, so every sample asks the same banks and the window can't overlap
+them. Because word and lane give ``h[12:3]``, the bank still identifies the
+entry uniquely. The fold is linear, so the eight corners' banks still form a
+coset of the span of three axis differences whose bit 0 is always set, and no
+bank receives more than four of a sample's corners.
+
+Blend
+~~~~~
+
+For each feature ``m`` in 0, 1, ``S_m = sum over j of w_j * e_m(j)`` as a
+signed integer (at most 2^31 in magnitude). The output feature is
+``F_m = (S_m + 2^15) >>> 16`` (arithmetic shift), a signed 16-bit value in
+units of 2^-8 of a table feature.
+
+Output
+~~~~~~
+
+The top presents each surviving sample once on the feature port, in the order
+in which the marcher produced them, with level ``k``'s two features in
+``feat_data[32k+31:32k]`` and the sample's ray id and step index.
+
+Pipeline
+--------
+
+The conflict-free path from the marcher's step register to the feature port
+register is 24 cycles. A lone sample can conflict with itself in a bank (two
+corners on each of four banks costs one cycle, four corners on each of two
+banks costs three), so every lone sample leaves within 27 cycles of its step.
+The latency that the testbench measures runs from the clock edge at which the
+ray port accepts a one-step ray to the first edge at which ``feat_valid`` is
+high, which adds the ray port register. That figure must not exceed 28.
+
+========================================================= ======
+Section                                                   Cycles
+========================================================= ======
+marcher: step, grid address register, grid read
+(registered), drop decision                               4
+issue register and spine out (two registered stages)      3
+partition: input register, scale (2), corner hash,
+window and bank grant, bank address register, bank read
+(registered), lane select, blend (3), output register      13
+spine back (two registered stages)                        2
+realignment write and output register                     2
+total, marcher to feature port                            24
+========================================================= ======
+
+Flow control
+~~~~~~~~~~~~
+
+The issue stage sends a sample up the spine only when every partition has an
+input FIFO entry for it and the realignment buffer has a slot. Both are counted
+with credits at the top. Each partition's 16-entry input FIFO returns one
+credit per sample that leaves it, over the return spine. A realignment slot is
+reserved at issue and freed when the sample leaves the feature port, so no
+result is ever dropped and no partition ever stalls its output.
+
+Window
+~~~~~~
+
+The window of each partition holds up to four samples, 32 corner requests. In
+every cycle each bank grants its oldest waiting request (oldest sample, then
+lowest corner number) and reads that word. The read serves every waiting
+request in the window for the same bank and word, so samples that share cells
+share reads. A sample leaves the window, in order, when all eight of its
+requests are granted, and its eight entries are gathered into a reassembly
+slot that is freed in order as the blend takes it.
+
+Throughput
+~~~~~~~~~~
+
+The cycle model in ``model/`` counts both credit loops stage by stage and the
+window with read merging. The figures below are from it; the run that gives
+them is named in ``runs/``.
+
+.. TODO-MODEL
+
+Reset
+-----
+
+``rst_n`` resets the core domain and ``rst_reg_n`` the register domain. Both
+are asynchronous inputs, synchronized into the clocks they reset, and every
+flip-flop uses a synchronous reset. A core reset is stretched to at least
+eight ``clk`` cycles, and a register-domain reset to at least four ``clk_reg``
+cycles. The partitions get their reset from a top register two stages down the
+spine, and the ray port stays closed until every partition has left reset. The
+effects of each reset alone are given in :doc:`interface`.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop, and clock gates are ASAP7 ICG cells behind
+a wrapper with their test pin on ``test_mode``. Chains hold at most 350
+flip-flops, stay inside one level and one clock domain, and the ``clk_reg``
+flip-flops form their own chain. During shift every macro's chip enable is
+held off by ``scan_en``.
+
+BIST runs March C- (``w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0``,
+ten operations on each of 256 words) on all 72 macros at once, one operation
+per cycle, so 2,560 cycles plus the pipeline. The controller sits at the top
+and broadcasts each operation to the eight grid macros and to every
+partition, where a comparator behind each bank's read register sets a sticky
+fail bit. BIST leaves every table and the grid at zero.
+
+Memories
+--------
+
+All memories are the platform's fakeram macros behind the wrappers
+``sram_256x64`` and ``sram_256x128``. Every macro input pin is driven by a
+register through at most one cell, and the read data is captured by a register
+on the clock edge after the read. BIST and functional selection happen in front
+of those registers. The macros have no write mask, so a write of part of a
+word is a read-modify-write.
