@@ -209,7 +209,62 @@ The cycle model in ``model/`` counts both credit loops stage by stage and the
 window with read merging. The figures below are from it; the run that gives
 them is named in ``runs/``.
 
-.. TODO-MODEL
+A partition's input credit can be used again 9 cycles after it is spent, and
+a realignment slot is held for 21 cycles from issue to the feature transfer
+when the sample meets no conflict. The eight corners of a cell fall on 8, 4 or
+2 banks (about 38%, 56% and 6% of cells with the folded mapping), so a sample
+needs one, two or four reads on its busiest bank. A window of four samples
+overlaps most of these conflicts, and read merging brings the coarse levels
+close to one sample per cycle.
+
+======================== ========= ===== ============
+Figure                   Workload  Model Bound
+======================== ========= ===== ============
+``samples_per_kcycle``   sustained 904   at least 700
+Samples per 1,000 cycles peak      996   at least 990
+``latency_cycles``       latency   28    at most 28
+Samples per 1,000 cycles strides   901
+======================== ========= ===== ============
+
+The input FIFO needs 9 entries and the realignment buffer 24 slots to stay
+within 1% of the rates with 64 of each. The 16 FIFO entries leave room for a
+credit loop up to three cycles longer. The 24 slots leave none, so one slot
+must be added for every cycle added between issue and the feature transfer, or
+the peak falls below 990. A lone sample takes 28 cycles whenever one of its
+eight cells puts four reads on one bank, which happens for about 40% of random
+positions, so the conflict-free path must stay at 24 cycles.
+
+With 4 banks the sustained rate falls to 698 and the peak to 977, so 4 banks
+can't meet the requirement. With 16 banks the rates rise to 995 and 1,000, at
+twice the macros. With the plain bank ``h[2:0]`` the stride workload gives 695
+samples per 1,000 cycles, against 901 with the folded mapping. The figures and
+the commands that made them are in ``runs/cycle_model.rst``.
+
+Workloads
+~~~~~~~~~
+
+The throughput figures are defined on these workloads. Positions and steps are
+in units of 2^-20 of the cube edge.
+
+- Sustained workload: level resolutions ``R_k = 16 * 2^k`` (16 to 2,048). The
+  grid cells with ``cx`` in 0 to 31 and ``cy`` and ``cz`` in 28 to 35 are
+  occupied (64 grid words), all others clear. Each ray has 64 steps, an origin
+  with x uniform in ``[0, 2^17)`` and y and z uniform in ``[30 * 2^14,
+  34 * 2^14)``, and a step with x uniform in 3,072 to 4,095 and y and z
+  uniform in -256 to 255. Every sample of such a ray is inside the cube and
+  occupied. The ray port is kept full and the feature port always ready. The
+  figure ``samples_per_kcycle`` is the number of samples that leave the
+  feature port in a window of at least 2,000 cycles after the first one,
+  scaled to 1,000 cycles. It must be at least 700.
+- Peak: the same resolutions, rays of step 0, so that every sample lies in one
+  cell at every level, the feature port always ready. At least 990 samples in
+  1,000 cycles.
+- Latency: one-step rays sent one at a time, each after the previous sample
+  has left, at random positions and at positions in cell (1, 1, 3) and in
+  cells whose corners put four reads on each of two banks. The figure
+  ``latency_cycles`` is the largest count, and must be at most 28.
+- Strides: rays along one axis with a step of 2^14 (one occupancy cell), at a
+  level resolution of 512, so that each step moves eight cells at that level.
 
 Reset
 -----
