@@ -40,8 +40,15 @@ module hge_level
   logic unused;
   assign unused = ^{cfg_addr[14:13], cfg_wdata[31:16], scan_in};
 
-  // Port registers. The reset comes from a top register and is used as it
-  // arrives, so a sample sent in the first cycle after reset is accepted.
+  // Register the reset like every other port. A sample or request is then
+  // taken from the second cycle in which rst is low.
+  logic rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+  end
+
+  // Port registers
   logic smp_valid_q;
   logic [59:0] smp_pos_q;
   logic cfg_req_q;
@@ -57,7 +64,7 @@ module hge_level
   logic bist_check_q;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       smp_valid_q <= 1'b0;
       cfg_req_q <= 1'b0;
       bist_mode_q <= 1'b0;
@@ -90,7 +97,7 @@ module hge_level
 
   lvl_infifo u_infifo (
     .clk(clk),
-    .rst(rst),
+    .rst(rst_q),
     .test_mode(test_mode),
     .in_valid(smp_valid_q),
     .in_pos(smp_pos_q),
@@ -109,7 +116,7 @@ module hge_level
 
   lvl_scale u_scale (
     .clk(clk),
-    .rst(rst),
+    .rst(rst_q),
     .in_valid(fifo_valid),
     .in_ready(fifo_ready),
     .in_pos(fifo_pos),
@@ -129,7 +136,7 @@ module hge_level
 
   lvl_hash u_hash (
     .clk(clk),
-    .rst(rst),
+    .rst(rst_q),
     .in_valid(scale_valid),
     .in_ready(scale_ready),
     .in_cell(cell_coord),
@@ -156,7 +163,7 @@ module hge_level
 
   lvl_window u_window (
     .clk(clk),
-    .rst(rst),
+    .rst(rst_q),
     .test_mode(test_mode),
     .in_valid(hash_valid),
     .in_ready(hash_ready),
@@ -185,7 +192,7 @@ module hge_level
 
   lvl_cfg u_cfg (
     .clk(clk),
-    .rst(rst),
+    .rst(rst_q),
     .test_mode(test_mode),
     .req(cfg_req_q),
     .we(cfg_we_q),
@@ -210,7 +217,7 @@ module hge_level
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     lvl_bank u_bank (
       .clk(clk),
-      .rst(rst),
+      .rst(rst_q),
       .scan_en(scan_en),
       .test_mode(test_mode),
       .read_valid(read_valid[b]),
@@ -231,7 +238,7 @@ module hge_level
     );
   end
 
-  // Gather, weights and blend
+  // Gather and blend
   logic [3:0][7:0][15:0] entry;
 
   lvl_gather u_gather (
@@ -246,27 +253,12 @@ module hge_level
     .entry(entry)
   );
 
-  logic weight_valid;
-  logic [1:0] weight_slot;
-  logic [7:0][24:0] weight;
-
-  lvl_weight u_weight (
+  lvl_blend u_blend (
     .clk(clk),
-    .rst(rst),
+    .rst(rst_q),
     .in_valid(exit_valid),
     .in_slot(exit_slot),
     .in_frac(exit_frac),
-    .out_valid(weight_valid),
-    .out_slot(weight_slot),
-    .out_weight(weight)
-  );
-
-  lvl_blend u_blend (
-    .clk(clk),
-    .rst(rst),
-    .in_valid(weight_valid),
-    .in_slot(weight_slot),
-    .in_weight(weight),
     .entry(entry),
     .res_valid(res_valid),
     .res_feat(res_feat)

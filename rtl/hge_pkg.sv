@@ -12,8 +12,8 @@ package hge_pkg;
   localparam int REALIGN_DEPTH = 24;
 
   // scan chains, set from the flip-flop counts
-  localparam int SCAN_LEVEL = 16;
-  localparam int SCAN_TOP = 32;
+  localparam int SCAN_LEVEL = 20;
+  localparam int SCAN_TOP = 44;
   localparam int SCAN_CHAINS = LEVELS * SCAN_LEVEL + SCAN_TOP;
 
   // register map, 32-bit word addresses

@@ -76,10 +76,9 @@ module lvl_bank (
     end
   end
 
+  // Load the address every cycle, because the macro ignores it without ce
   always_ff @(posedge clk) begin
-    if (ce_next) begin
-      addr_q <= addr_next;
-    end
+    addr_q <= addr_next;
   end
 
   // Load write data only for writes
@@ -92,10 +91,9 @@ module lvl_bank (
     .gated_clk(wdata_clk)
   );
 
+  // A write loads we_q at the same edge, so an open gate in test mode is harmless
   always_ff @(posedge wdata_clk) begin
-    if (wdata_load) begin
-      wdata_q <= wdata_next;
-    end
+    wdata_q <= wdata_next;
   end
 
   // Hold the macro off during scan shift

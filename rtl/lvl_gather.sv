@@ -17,13 +17,29 @@ module lvl_gather
   output logic [3:0][7:0][15:0] entry
 );
 
+  // Sources are numbered 4 bank + lane
+  logic [4 * BANKS - 1:0][15:0] source;
+
+  assign source = bank_rdata;
+
+  // Decode the selects of the slot being copied
+  logic [7:0][4 * BANKS - 1:0] copy_select;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      copy_select[j] = '0;
+      copy_select[j][{slot_bank[copy_slot][j], slot_lane[copy_slot][j]}] = 1'b1;
+    end
+  end
+
+  // Registers behind a clock gate load without an enable of their own. In
+  // test mode they load every cycle, which only scan capture can see.
   for (genvar s = 0; s < 4; s++) begin : g_slot
     logic copy;
     logic copy_clk;
-    logic [7:0][2:0] bank_r;
-    logic [7:0][1:0] lane_r;
+    logic [7:0][4 * BANKS - 1:0] select_r;
 
-    // Copy the slot's selects once its earlier occupant has been gathered
+    // Copy the selects once the slot's earlier occupant has been gathered
     assign copy = copy_valid & (copy_slot == 2'(s));
 
     clock_gate u_copy_gate (
@@ -34,16 +50,13 @@ module lvl_gather
     );
 
     always_ff @(posedge copy_clk) begin
-      if (copy) begin
-        bank_r <= slot_bank[s];
-        lane_r <= slot_lane[s];
-      end
+      select_r <= copy_select;
     end
 
-    // Pick each corner's lane from its bank's read register
+    // Pick each corner's lane with its one-hot select
     for (genvar j = 0; j < 8; j++) begin : g_corner
       logic entry_clk;
-      logic [63:0] word;
+      logic [15:0] picked;
       logic [15:0] entry_r;
 
       clock_gate u_entry_gate (
@@ -53,12 +66,15 @@ module lvl_gather
         .gated_clk(entry_clk)
       );
 
-      assign word = bank_rdata[bank_r[j]];
+      always_comb begin
+        picked = 16'd0;
+        for (int i = 0; i < 4 * BANKS; i++) begin
+          picked = picked | ({16{select_r[j][i]}} & source[i]);
+        end
+      end
 
       always_ff @(posedge entry_clk) begin
-        if (serve[s][j]) begin
-          entry_r <= word[16 * lane_r[j] +: 16];
-        end
+        entry_r <= picked;
       end
 
       assign entry[s][j] = entry_r;

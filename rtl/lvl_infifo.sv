@@ -96,10 +96,9 @@ module lvl_infifo
 
     logic [59:0] entry;
 
+    // The gate is the only load enable, so test mode loads every entry
     always_ff @(posedge gated_clk) begin
-      if (load) begin
-        entry <= in_pos;
-      end
+      entry <= in_pos;
     end
 
     assign ring[i] = entry;

@@ -227,17 +227,17 @@ module lvl_window
     logic [27:0] same_r;
     logic [27:0] conflict_r;
 
+    // The gate is the only load enable. In test mode it is open and the
+    // slot loads every cycle, which only scan capture can see.
     always_ff @(posedge gated_clk) begin
-      if (load) begin
-        bank_r <= in_bank;
-        word_r <= in_word;
-        lane_r <= in_lane;
-        frac_r <= in_frac;
-        for (int j = 0; j < 7; j++) begin
-          for (int k = j + 1; k < 8; k++) begin
-            same_r[pair_index(j, k)] <= (in_bank[j] == in_bank[k]) & (in_word[j] == in_word[k]);
-            conflict_r[pair_index(j, k)] <= (in_bank[j] == in_bank[k]) & (in_word[j] != in_word[k]);
-          end
+      bank_r <= in_bank;
+      word_r <= in_word;
+      lane_r <= in_lane;
+      frac_r <= in_frac;
+      for (int j = 0; j < 7; j++) begin
+        for (int k = j + 1; k < 8; k++) begin
+          same_r[pair_index(j, k)] <= (in_bank[j] == in_bank[k]) & (in_word[j] == in_word[k]);
+          conflict_r[pair_index(j, k)] <= (in_bank[j] == in_bank[k]) & (in_word[j] != in_word[k]);
         end
       end
     end
@@ -291,11 +291,9 @@ module lvl_window
       );
 
       always_ff @(posedge gated_clk) begin
-        if (load) begin
-          for (int j = 0; j < 8; j++) begin
-            for (int k = 0; k < 8; k++) begin
-              pair_q[j][k] <= (tail == 2'(s)) ? match[t][j][k] : match[s][k][j];
-            end
+        for (int j = 0; j < 8; j++) begin
+          for (int k = 0; k < 8; k++) begin
+            pair_q[j][k] <= (tail == 2'(s)) ? match[t][j][k] : match[s][k][j];
           end
         end
       end
