@@ -37,8 +37,11 @@ Port            Dir Width Meaning
 ``scan_out``    out N     one output a chain
 =============== === ===== =====================================================
 
-``N`` is set by the flip-flop counts and stands in ``rtl/hge_pkg.sv``. In the
-RTL the scan outputs are tied low and the chains are stitched after placement.
+``N`` is ``SCAN_CHAINS`` in ``rtl/hge_pkg.sv``, set from the flip-flop counts.
+Bits ``20k`` to ``20k + 19`` are the chains of partition ``k`` and the upper 44
+bits are the top's own chains, with the ``clk_reg`` flip-flops on chains of
+their own. In the RTL the top's scan outputs are tied low, and every chain is
+stitched after placement.
 
 A transfer takes place on a rising edge of ``clk`` at which valid and ready are
 both high. A valid is never withdrawn, and its data never changes, until the
@@ -97,7 +100,7 @@ Register map
 ~~~~~~~~~~~~
 
 Addresses are 32-bit word addresses. Unlisted addresses read as 0 and ignore
-writes, without an error.
+writes, without an error. Bits that the map does not list read as 0.
 
 ================== ============= ==== ==========================================
 Address            Name          Type Contents
@@ -120,12 +123,14 @@ Address            Name          Type Contents
 ================== ============= ==== ==========================================
 
 ``CTRL``, ``STATUS`` and the BIST fail registers can be read and written at
-any time. ``RES``, ``GRID`` and ``TABLE`` accesses and a ``bist_start`` are
-performed only while ``pause`` is set and ``idle`` is high. Any other such
-access is refused: it is acknowledged with read data 0, changes nothing, and
-sets ``error``. A ``CTRL`` write always updates ``pause``, and it starts BIST
-only when it writes ``pause`` as 1 while ``idle`` is high. ``error`` stays set
-until you write 1 to ``STATUS`` bit 1.
+any time. ``RES``, ``GRID`` and ``TABLE`` accesses are performed only while
+``pause`` is set and ``idle`` is high. Any other such access is refused: it is
+acknowledged with read data 0, changes nothing, and sets ``error``. A ``CTRL``
+write always updates ``pause``. If it also sets ``bist_start``, it sets
+``pause`` whatever bit 0 says, and BIST starts if ``idle`` is high two cycles
+later. Otherwise the start is refused and sets ``error``. ``error`` stays set
+until you write 1 to ``STATUS`` bit 1, and only a core reset clears it
+otherwise.
 
 ``idle`` is high when no ray is held by the ray port or the marcher, no sample
 is in the partitions or the realignment buffer, ``feat_valid`` is low and BIST
@@ -180,7 +185,8 @@ The core reset is stretched to at least eight ``clk`` cycles, however short
 the pulse. It
 
 - drops every sample in flight and any held ray, and aborts BIST;
-- holds ``ray_ready`` and ``feat_valid`` low, and keeps ``ray_ready`` low
+- holds ``ray_ready`` and ``feat_valid`` low from at most five ``clk`` edges
+  after the first edge that samples ``rst_n`` low, and keeps ``ray_ready`` low
   until every partition has left reset;
 - sets ``pause`` to 1 and clears ``error``, ``bist_done``, the fail bits and
   every level resolution, so you must reload the resolutions and clear
@@ -248,6 +254,13 @@ Port                Dir Width Meaning
 ``scan_in``         in  NP    one input a chain
 ``scan_out``        out NP    one output a chain
 =================== === ===== ================================================
+
+``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` are read only in the cycle of
+``cfg_req``. The partition registers ``rst`` at its edge. While the registered
+reset is high it drops every sample, returns no credit or result, clears
+``bist_fail`` and sets the resolution to 0, and keeps the table. A sample or
+request in the first cycle after ``rst`` falls is dropped, and one in the
+second cycle is taken.
 
 The top sends at most 16 samples beyond the credits it has received, so the
 input FIFO never overflows. A table write is a read-modify-write of the bank

@@ -39,6 +39,7 @@ module lvl_cfg
   logic [1:0] lane_q;
   logic [15:0] wdata_q;
   logic [63:0] merged_q;
+  logic [63:0] merged_next;
   logic [63:0] word_data;
   logic resolution_load;
   logic [2:0] bank_next;
@@ -105,10 +106,15 @@ module lvl_cfg
   end
 
   // Replace one lane of the word read back
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      merged_next[16 * lane +: 16] = (lane_q == 2'(lane)) ? wdata_q : word_data[16 * lane +: 16];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if ((state == WAIT) & (wait_count == 2'd2)) begin
-      merged_q <= word_data;
-      merged_q[16 * lane_q +: 16] <= wdata_q;
+      merged_q <= merged_next;
     end
   end
 
