@@ -202,6 +202,17 @@ share reads. A sample leaves the window, in order, when all eight of its
 requests are granted, and its eight entries are gathered into a reassembly
 slot that is freed in order as the blend takes it.
 
+The window's timing is exact. If ``smp_valid`` is high in cycle ``t`` and no
+sample waits ahead of it, the sample is in the window in cycle ``t + 5``
+(after the input register, two scale stages and the hash), and its requests
+can be granted in that cycle. A slot whose sample receives its last grant in a
+cycle takes the next sample in the following cycle. ``res_valid`` is high in
+cycle ``g + 8``, where ``g`` is the cycle of the sample's last grant (bank
+address register, macro, read register, gather, three blend stages, output
+register), or one cycle after the previous result if that is later, because
+samples leave the window one a cycle and in order. A lone sample without
+conflicts gives ``res_valid`` in cycle ``t + 13``.
+
 Throughput
 ~~~~~~~~~~
 
