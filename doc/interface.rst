@@ -208,7 +208,15 @@ clears ``reg_ack`` and the handshake registers of both clock domains, and the
 can never be seen as new. The host's access in progress is abandoned: if the
 core had already performed it, its effect stands, otherwise it is never
 performed, and it is not acknowledged. Repeat it after the reset. Samples,
-``pause``, resolutions, tables and the grid are unaffected.
+``pause``, ``error``, resolutions, tables and the grid are unaffected.
+
+While ``rst_reg_n`` is low, ``reg_ack`` can still rise for the access in
+progress on the first three rising ``clk_reg`` edges after the fall (four if
+the fall meets a synchronizer edge), but only while you hold ``reg_req`` high.
+That access has then been performed and ``reg_rdata`` is valid. ``reg_ack``
+never rises after you lower ``reg_req``, and it is low from the fifth edge
+after the fall until a request raised after the reset completes, so an
+acknowledge always belongs to the request that you hold.
 
 The first cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

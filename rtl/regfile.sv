@@ -52,6 +52,7 @@ module regfile (
   logic req_sync;
   logic pending;
   logic accept;
+  logic complete;
   logic access_we;
   logic [2:0] access_level;
   logic [12:0] access_index;
@@ -110,6 +111,10 @@ module regfile (
     end
   end
 
+  // Drop an access whose request falls before it is done, so that an
+  // abandoned access is never acknowledged
+  assign complete = done && pending && req_sync;
+
   always_ff @(posedge clk) begin
     if (reg_rst_core) begin
       pending <= 1'b0;
@@ -117,10 +122,10 @@ module regfile (
     end else begin
       if (accept) begin
         pending <= 1'b1;
-      end else if (done) begin
+      end else if (done || !req_sync) begin
         pending <= 1'b0;
       end
-      if (done && pending) begin
+      if (complete) begin
         core_ack <= 1'b1;
       end else if (!req_sync) begin
         core_ack <= 1'b0;
@@ -129,7 +134,7 @@ module regfile (
   end
 
   always_ff @(posedge clk) begin
-    if (done && pending) begin
+    if (complete) begin
       core_rdata <= done_rdata;
     end
   end
@@ -167,7 +172,7 @@ module regfile (
   end
 
   // Finish the access
-  assign start = state == IDLE && pending && ready && !core_rst;
+  assign start = state == IDLE && pending && req_sync && ready && !core_rst;
 
   always_comb begin
     done = 1'b0;

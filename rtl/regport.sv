@@ -18,24 +18,8 @@ module regport (
 );
 
   logic ack_sync;
-
-  // Request level
-  always_ff @(posedge clk_reg) begin
-    if (reg_rst) begin
-      host_req <= 1'b0;
-    end else begin
-      host_req <= reg_req;
-    end
-  end
-
-  // Capture the access as the request rises
-  always_ff @(posedge clk_reg) begin
-    if (reg_req && !host_req) begin
-      host_we <= reg_we;
-      host_addr <= reg_addr;
-      host_wdata <= reg_wdata;
-    end
-  end
+  logic [1:0] req_low;
+  logic capture;
 
   // Acknowledge level from clk
   sync_2ff u_ack_sync (
@@ -45,18 +29,50 @@ module regport (
     .q(ack_sync)
   );
 
-  // Take the read data, held in clk, as the acknowledge rises
+  // Track the request low on the last two edges
+  always_ff @(posedge clk_reg) begin
+    if (reg_rst) begin
+      req_low <= 2'b11;
+    end else begin
+      req_low <= {req_low[0], !host_req};
+    end
+  end
+
+  // Forward a request only after three low edges and a low acknowledge. The gap
+  // covers an acknowledge pulse of an abandoned access and the synchronizer
+  // delay of a short rst_reg_n pulse.
+  assign capture = reg_req && !host_req && &req_low && !ack_sync && !reg_rst;
+
+  always_ff @(posedge clk_reg) begin
+    if (reg_rst) begin
+      host_req <= 1'b0;
+    end else if (!reg_req) begin
+      host_req <= 1'b0;
+    end else if (capture) begin
+      host_req <= 1'b1;
+    end
+  end
+
+  // Capture the access with the request
+  always_ff @(posedge clk_reg) begin
+    if (capture) begin
+      host_we <= reg_we;
+      host_addr <= reg_addr;
+      host_wdata <= reg_wdata;
+    end
+  end
+
+  // Raise the acknowledge only while the host still requests
   always_ff @(posedge clk_reg) begin
     if (reg_rst) begin
       reg_ack <= 1'b0;
       reg_rdata <= '0;
-    end else begin
-      reg_ack <= ack_sync;
-      if (!ack_sync) begin
-        reg_rdata <= '0;
-      end else if (!reg_ack) begin
-        reg_rdata <= core_rdata;
-      end
+    end else if (!ack_sync) begin
+      reg_ack <= 1'b0;
+      reg_rdata <= '0;
+    end else if (!reg_ack && host_req && reg_req) begin
+      reg_ack <= 1'b1;
+      reg_rdata <= core_rdata;
     end
   end
 
