@@ -1,0 +1,5 @@
+# hge_level functional mode
+
+set mode func
+set root [expr {[info exists ::env(HGE_ROOT)] ? $::env(HGE_ROOT) : "."}]
+source [file join $root constraints hge_level_common.tcl]
