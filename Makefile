@@ -1,0 +1,53 @@
+# Azov-HGE build
+
+SHELL := /bin/bash
+export FLOW_HOME ?= /opt/orfs/flow
+
+include flow/hge_level.mk
+include flow/azov_hge.mk
+
+LEVEL_RESULTS = build/hge_level/results/asap7/hge_level/base
+TOP_RESULTS = build/azov_hge/results/asap7/azov_hge/base
+
+.PHONY: all model bench ci signoff views clean
+
+all: views
+
+# cycle model and its checks, outside CI
+model:
+	python3 model/test_model.py
+	python3 model/cycle_model.py sweep
+	python3 model/cycle_model.py run sustained
+	python3 model/cycle_model.py run peak
+	python3 model/cycle_model.py run latency --samples 2000
+
+# testbenches on the RTL through the sign-off command
+bench:
+	signoff lock
+	signoff run signoff/hge_level.toml -j 4 --only lock,design,bench --out build/bench/hge_level
+	signoff run signoff/azov_hge.toml -j 4 --only lock,design,bench --out build/bench/azov_hge
+
+# landing checks
+ci:
+	scripts/ci
+
+# CI's short names for the placed partition and the synthesized top
+.PHONY: level-place level-check top-synth
+level-place: hge_level-place
+level-check: hge_level-check
+top-synth: azov_hge-synth
+
+# both levels to GDS, then the sign-off command on each
+signoff: hge_level-final hge_level-abstract azov_hge-finish
+	signoff lock
+	signoff run signoff/hge_level.toml -j 8
+	signoff run signoff/azov_hge.toml -j 8
+
+# hand-off views of both levels
+views: hge_level-final hge_level-abstract azov_hge-finish
+	mkdir -p build/views
+	cp $(LEVEL_RESULTS)/6_final.gds $(LEVEL_RESULTS)/6_final.v $(LEVEL_RESULTS)/6_final.sdc build/views/
+	cp build/hge_level/abstract/* build/views/
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,91 @@
+Runs
+====
+
+Every run that decided something has a record beside this table. Figures are
+at SS (0.63 V, 100 C) with 5% OCV, 30 ps setup uncertainty and the fakeram's
+typical-only view derated by 10%; those that rest on the fakeram view are
+estimates. Placement figures use placement parasitics and ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - S1
+     - ``hge_level``
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 90,842 cells
+     - ``first_synthesis.rst``
+   * - S2
+     - ``hge_level``
+     - synthesis
+     - +139 (no wires)
+     - 0
+     - 
+     - 
+     - 
+     - 7,379 (56,925 cells)
+     - ``first_synthesis.rst``
+   * - S3
+     - ``azov_hge``
+     - synthesis
+     - -77 (no wires)
+     - 
+     - 
+     - 
+     - 
+     - 6,018 (36,386 cells)
+     - ``first_synthesis.rst``
+   * - P1
+     - ``hge_level``
+     - detailed placement
+     - -396.1
+     - -2,235
+     - +4.1
+     - not routed
+     - 
+     - 
+     - ``hge_level_place.rst``
+   * - P2
+     - ``hge_level``
+     - detailed placement
+     - -29.7
+     - -140.4
+     - -9.0
+     - not routed
+     - 
+     - 7,941
+     - ``hge_level_place.rst``
+   * - T1
+     - ``azov_hge``
+     - detailed placement
+     - -218
+     - -11,300
+     - +16.7
+     - not routed
+     - 
+     - 
+     - ``azov_hge_place.rst``
+   * - T3
+     - ``azov_hge``
+     - detailed placement
+     - -359
+     - -25,000
+     - +19.8
+     - not routed
+     - 
+     - 
+     - ``azov_hge_place.rst``
