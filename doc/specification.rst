@@ -221,8 +221,10 @@ window with read merging. The figures below are from it; the run that gives
 them is named in ``runs/``.
 
 A partition's input credit can be used again 9 cycles after it is spent, and
-a realignment slot is held for 21 cycles from issue to the feature transfer
-when the sample meets no conflict. The eight corners of a cell fall on 8, 4 or
+a realignment slot was held for 21 cycles from issue to the feature transfer
+when the sample meets no conflict. The model counts that loop, one cycle
+longer than the design's, which frees the slot as the sample moves into the
+output buffer (20 cycles), so its rates are slightly low. The eight corners of a cell fall on 8, 4 or
 2 banks (about 38%, 56% and 6% of cells with the folded mapping), so a sample
 needs one, two or four reads on its busiest bank. A window of four samples
 overlaps most of these conflicts, and read merging brings the coarse levels
@@ -240,8 +242,8 @@ Samples per 1,000 cycles strides   901
 The input FIFO needs 9 entries and the realignment buffer 24 slots to stay
 within 1% of the rates with 64 of each. The 16 FIFO entries leave room for a
 credit loop up to three cycles longer. The 24 slots leave none, so one slot
-must be added for every cycle added between issue and the feature transfer, or
-the peak falls below 990. A lone sample takes 28 cycles whenever one of its
+must be added for every cycle added between issue and the move into the
+output buffer, or the peak falls below 990. A lone sample takes 28 cycles whenever one of its
 eight cells puts four reads on one bank, which happens for about 40% of random
 positions, so the conflict-free path must stay at 24 cycles.
 

@@ -58,7 +58,6 @@ module azov_hge (
   logic present;
   logic [287:0] head;
   logic pop;
-  logic release_slot;
 
   // Register access
   logic host_req;
@@ -258,7 +257,6 @@ module azov_hge (
     .res_valid(res_valid),
     .res_feat(res_feat),
     .pop(pop),
-    .release_slot(release_slot),
     .slot_free(slot_free),
     .slots_clear(slots_clear),
     .present(present),
@@ -274,8 +272,7 @@ module azov_hge (
     .feat_ready(feat_ready),
     .feat_valid(feat_valid),
     .feat_data(feat_data),
-    .pop(pop),
-    .release_slot(release_slot)
+    .pop(pop)
   );
 
   // Register port

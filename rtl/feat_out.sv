@@ -9,32 +9,59 @@ module feat_out (
   input  logic feat_ready,
   output logic feat_valid,
   output logic [287:0] feat_data,
-  output logic pop,
-  output logic release_slot
+  output logic pop
 );
 
-  logic feat_clk;
+  logic skid_valid;
+  logic [287:0] skid_data;
+  logic output_free;
+  logic load_output;
+  logic load_skid;
+  logic output_clk;
+  logic skid_clk;
 
-  assign pop = present && (!feat_valid || feat_ready);
-  assign release_slot = feat_valid && feat_ready;
+  // Take the oldest sample whenever the skid entry is empty. The decision
+  // uses registered state only, so feat_ready never reaches the realignment
+  // counters.
+  assign pop = present && !skid_valid;
+
+  // Fill the port register first and the skid entry when the port stalls
+  assign output_free = !feat_valid || feat_ready;
+  assign load_output = output_free && (skid_valid || pop);
+  assign load_skid = !output_free && pop;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       feat_valid <= 1'b0;
+      skid_valid <= 1'b0;
     end else begin
-      feat_valid <= pop || (feat_valid && !feat_ready);
+      feat_valid <= !output_free || skid_valid || pop;
+      skid_valid <= !output_free && (skid_valid || pop);
     end
   end
 
-  clock_gate u_feat_gate (
+  // Port register
+  clock_gate u_output_gate (
     .clk(clk),
-    .enable(pop),
+    .enable(load_output),
     .test_mode(test_mode),
-    .gated_clk(feat_clk)
+    .gated_clk(output_clk)
   );
 
-  always_ff @(posedge feat_clk) begin
-    feat_data <= head;
+  always_ff @(posedge output_clk) begin
+    feat_data <= skid_valid ? skid_data : head;
+  end
+
+  // Skid entry
+  clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(load_skid),
+    .test_mode(test_mode),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= head;
   end
 
 endmodule

@@ -29,19 +29,21 @@ module marcher (
   assign ray_origin = ray[95:48];
   assign ray_step = ray[143:96];
 
-  // Step register and look-ahead accumulator
+  // Step register and look-ahead accumulators
   logic active;
   logic fresh;
   logic last;
   logic [2:0][19:0] position;
   logic [2:0][21:0] ahead;
+  logic [2:0][21:0] beyond;
   logic [2:0][15:0] step;
   logic [15:0] remaining;
   logic [15:0] step_index;
   logic [15:0] current_id;
 
   logic [2:0][21:0] start_ahead;
-  logic [2:0][21:0] next_ahead;
+  logic [2:0][21:0] start_beyond;
+  logic [2:0][21:0] next_beyond;
   logic ahead_inside;
   logic go_on;
   logic load;
@@ -63,11 +65,12 @@ module marcher (
   logic [7:0] macro_hit;
   logic hit;
 
-  // Form the first two positions of a new ray and the next look-ahead
+  // Form the first three positions of a new ray and the next look-ahead
   always_comb begin
     for (int axis = 0; axis < 3; axis++) begin
       start_ahead[axis] = {2'b00, ray_origin[axis], 4'b0000} + {{6{ray_step[axis][15]}}, ray_step[axis]};
-      next_ahead[axis] = ahead[axis] + {{6{step[axis][15]}}, step[axis]};
+      start_beyond[axis] = {2'b00, ray_origin[axis], 4'b0000} + {{5{ray_step[axis][15]}}, ray_step[axis], 1'b0};
+      next_beyond[axis] = beyond[axis] + {{6{step[axis][15]}}, step[axis]};
     end
   end
 
@@ -107,12 +110,15 @@ module marcher (
     end
   end
 
-  // Step or load the accumulators
+  // Step or load the accumulators. Keep two positions ahead of the step
+  // register, so that the stepping loop holds one adder with only the load
+  // select behind it and the cube test and grid address come from registers.
   always_ff @(posedge clk) begin
     if (room && go_on) begin
       for (int axis = 0; axis < 3; axis++) begin
         position[axis] <= ahead[axis][19:0];
-        ahead[axis] <= next_ahead[axis];
+        ahead[axis] <= beyond[axis];
+        beyond[axis] <= next_beyond[axis];
       end
       remaining <= remaining - 16'd1;
       last <= remaining == 16'd1;
@@ -121,6 +127,7 @@ module marcher (
       for (int axis = 0; axis < 3; axis++) begin
         position[axis] <= {ray_origin[axis], 4'b0000};
         ahead[axis] <= start_ahead[axis];
+        beyond[axis] <= start_beyond[axis];
       end
       step <= ray_step;
       remaining <= ray_count - 16'd1;

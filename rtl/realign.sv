@@ -9,7 +9,6 @@ module realign (
   input  logic [7:0] res_valid,
   input  logic [7:0][31:0] res_feat,
   input  logic pop,
-  input  logic release_slot,
   output logic slot_free,
   output logic slots_clear,
   output logic present,
@@ -122,8 +121,9 @@ module realign (
     end
   end
 
-  // Reserve a slot at issue and free it as the sample leaves the port
-  assign reserved_next = reserved + {4'b0000, issue} - {4'b0000, release_slot};
+  // Reserve a slot at issue and free it when the sample moves to the output
+  // buffer, whose two entries come on top of the slots.
+  assign reserved_next = reserved + {4'b0000, issue} - {4'b0000, pop};
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -47,6 +47,7 @@ module spine_out (
   logic [2:0] head;
   logic [2:0] tail;
   logic [2:0] used;
+  logic [2:0] used_next;
   logic push;
   logic pop;
   logic candidate_valid;
@@ -77,7 +78,6 @@ module spine_out (
   logic stage_rst;
 
   assign queue_empty = used == 3'd0;
-  assign queue_free = 3'(QUEUE_DEPTH) - used;
 
   // Issue the oldest sample when every partition and the realignment buffer have room
   assign can_issue = &credit_ok && slot_free;
@@ -87,12 +87,14 @@ module spine_out (
   assign issue_tag = candidate[31:0];
   assign push = sample_valid && !(queue_empty && can_issue);
   assign pop = issue && !queue_empty;
+  assign used_next = used + {2'b00, push} - {2'b00, pop};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head <= '0;
       tail <= '0;
       used <= '0;
+      queue_free <= 3'(QUEUE_DEPTH);
     end else begin
       if (push) begin
         tail <= tail == 3'(QUEUE_DEPTH - 1) ? 3'd0 : tail + 3'd1;
@@ -100,7 +102,8 @@ module spine_out (
       if (pop) begin
         head <= head == 3'(QUEUE_DEPTH - 1) ? 3'd0 : head + 3'd1;
       end
-      used <= used + {2'b00, push} - {2'b00, pop};
+      used <= used_next;
+      queue_free <= 3'(QUEUE_DEPTH) - used_next;
     end
   end
 
