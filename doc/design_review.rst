@@ -59,7 +59,7 @@ First review
      - First step 0xFFF0 with 32 steps repeats index 0x0000 inside one ray.
      - low
      - The index is ``(first + i) mod 2^16``, stated in the interface.
-     - Top run ``test=edges`` (wrap ray).
+     - Top run ``test=peak`` (wrap ray, first step 0xFFF0, 32 steps).
    * - R6
      - A register-domain reset clears the held address while the core still
        sees the request; a core reset clears the acknowledge within one
@@ -77,7 +77,9 @@ First review
      - ``pause`` and ``idle``; table, grid, resolution and BIST-start accesses
        are refused with ``error`` unless paused and idle; BIST holds
        ``ray_ready`` low.
-     - Top run ``test=refuse``.
+     - Top runs ``test=backpressure`` (20,000 stalled cycles, BIST start
+       under traffic), ``test=bist`` (accesses during BIST) and
+       ``test=registers`` (accesses while not paused).
    * - R8
      - A core reset of one or two cycles leaves results and credits on the
        return spine, which reach a restarted top.
@@ -130,8 +132,9 @@ Second review
      - The two upper bank bits are folded with the parity of alternate upper
        index bits. The mapping stays one-to-one with at most four corners on
        a bank.
-     - Top run ``test=edges`` (``stride_samples_per_kcycle``); cycle model,
-       stride workload under both mappings.
+     - Top run ``test=stride`` (``stride_samples_per_kcycle``, 945 to 956);
+       cycle model, stride workload under both mappings (695 plain, 901
+       folded).
    * - S3
      - A core reset alone left ``pause`` and the resolutions undefined, so a
        host could resume with a half-loaded table or resolution 0.

@@ -126,9 +126,9 @@ Address            Name          Type Contents
 any time. ``RES``, ``GRID`` and ``TABLE`` accesses are performed only while
 ``pause`` is set and ``idle`` is high. Any other such access is refused: it is
 acknowledged with read data 0, changes nothing, and sets ``error``. A ``CTRL``
-write always updates ``pause``. If it also sets ``bist_start``, it sets
-``pause`` whatever bit 0 says, and BIST starts if ``idle`` is high two cycles
-later. Otherwise the start is refused and sets ``error``. ``error`` stays set
+write always updates ``pause`` from bit 0. If it also sets ``bist_start``,
+BIST starts only when bit 0 is 1 and ``idle`` is high two cycles after the
+write. Otherwise the start is refused and sets ``error``. ``error`` stays set
 until you write 1 to ``STATUS`` bit 1, and only a core reset clears it
 otherwise.
 
