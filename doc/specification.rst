@@ -205,8 +205,12 @@ slot that is freed in order as the blend takes it.
 The window's timing is exact. If ``smp_valid`` is high in cycle ``t`` and no
 sample waits ahead of it, the sample is in the window in cycle ``t + 5``
 (after the input register, two scale stages and the hash), and its requests
-can be granted in that cycle. A slot whose sample receives its last grant in a
-cycle takes the next sample in the following cycle. ``res_valid`` is high in
+can be granted in that cycle. Samples leave the window in order, one a cycle:
+a sample leaves in the cycle of its last grant, or in the cycle after the
+sample ahead of it left if that is later, and its slot takes a new sample in
+the following cycle. A sample that had to wait enters in the cycle after the
+sample four ahead of it left, or in cycle ``t + 5`` if that is later.
+``res_valid`` is high in
 cycle ``g + 8``, where ``g`` is the cycle of the sample's last grant (bank
 address register, macro, read register, gather, three blend stages, output
 register), or one cycle after the previous result if that is later, because
@@ -297,7 +301,9 @@ Every flip-flop is a scan flip-flop, and clock gates are ASAP7 ICG cells behind
 a wrapper with their test pin on ``test_mode``. Chains hold at most 350
 flip-flops, stay inside one level and one clock domain, and the ``clk_reg``
 flip-flops form their own chain. During shift every macro's chip enable is
-held off by ``scan_en``.
+held off by ``scan_en``. A table write or BIST operation issued while
+``scan_en`` is high therefore leaves the tables and grid unchanged, and the
+outputs are undefined until the next reset, since every flip-flop shifts.
 
 BIST runs March C- (``w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0``,
 ten operations on each of 256 words) on all 72 macros at once, one operation

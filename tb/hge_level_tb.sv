@@ -125,6 +125,143 @@ module hge_level_tb;
   bit reset_edge = 1'b0;
   longint flush_at = -1;
 
+  // window reference, which times every result
+  typedef struct {
+    longint number;
+    longint ready;
+    longint entry;
+    logic [7:0][12:0] index;
+    logic [7:0][2:0] bank;
+    logic [7:0] waiting;
+    longint last_grant;
+    longint leave;
+  } window_sample_t;
+
+  typedef struct {
+    longint number;
+    longint entry;
+    longint last_grant;
+    longint due;
+  } window_result_t;
+
+  window_sample_t window_q [$];
+  window_result_t due_q [$];
+  longint last_leave = -1;
+  longint window_number = 0;
+  int merged_reads = 0;
+  int merged_lanes = 0;
+  int held_reads = 0;
+  int merged_pairs [4][4];
+
+  // queue a sample that can reach the window in cycle ready
+  function automatic void window_enter(corners_t corners, longint ready);
+    window_sample_t sample;
+    sample.number = window_number;
+    sample.ready = ready;
+    sample.entry = -1;
+    for (int j = 0; j < 8; j++) begin
+      sample.index[j] = corners.index[j];
+      sample.bank[j] = bank_of(corners.index[j]);
+    end
+    sample.waiting = '1;
+    sample.last_grant = -1;
+    sample.leave = -1;
+    window_q.push_back(sample);
+  endfunction
+
+  // grant, merge and retire as the window does in cycle now
+  function automatic void window_step(longint now);
+    int occupied;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int oldest;
+      int corner;
+      logic [7:0] word;
+
+      // find the oldest waiting request on this bank
+      oldest = -1;
+      corner = -1;
+      for (int n = 0; n < window_q.size() && oldest < 0; n++)
+        if (window_q[n].entry >= 0 && window_q[n].entry <= now)
+          for (int j = 0; j < 8 && oldest < 0; j++)
+            if (window_q[n].waiting[j] && window_q[n].bank[j] == 3'(bank)) begin
+              oldest = n;
+              corner = j;
+            end
+      if (oldest < 0)
+        continue;
+
+      // serve every waiting request for the same word
+      word = window_q[oldest].index[corner][12:5];
+      for (int n = oldest; n < window_q.size(); n++) begin
+        bit merged;
+        bit other_lane;
+        bit held;
+        merged = 1'b0;
+        other_lane = 1'b0;
+        held = 1'b0;
+        if (window_q[n].entry < 0 || window_q[n].entry > now)
+          continue;
+        for (int j = 0; j < 8; j++) begin
+          if (window_q[n].waiting[j] && window_q[n].bank[j] == 3'(bank)) begin
+            if (window_q[n].index[j][12:5] == word) begin
+              window_q[n].waiting[j] = 1'b0;
+              merged = 1'b1;
+              if (window_q[n].index[j] != window_q[oldest].index[corner])
+                other_lane = 1'b1;
+            end else begin
+              held = 1'b1;
+            end
+          end
+        end
+        if (n != oldest && merged) begin
+          merged_reads++;
+          if (other_lane)
+            merged_lanes++;
+          merged_pairs[window_q[oldest].number % 4][window_q[n].number % 4]++;
+        end
+        if (n != oldest && held)
+          held_reads++;
+      end
+    end
+
+    // note the last grant of each sample
+    foreach (window_q[n])
+      if (window_q[n].waiting == '0 && window_q[n].last_grant < 0)
+        window_q[n].last_grant = now;
+
+    // leave in order, one a cycle, result eight cycles after leaving
+    for (int n = 0; n < window_q.size(); n++) begin
+      window_result_t result;
+      if (window_q[n].leave >= 0)
+        continue;
+      if (window_q[n].last_grant < 0)
+        break;
+      window_q[n].leave = window_q[n].last_grant > last_leave ? window_q[n].last_grant : last_leave + 1;
+      last_leave = window_q[n].leave;
+      result.number = window_q[n].number;
+      result.entry = window_q[n].entry;
+      result.last_grant = window_q[n].last_grant;
+      result.due = window_q[n].leave + 8;
+      due_q.push_back(result);
+    end
+
+    // free the slots of samples that have left
+    while (window_q.size() > 0 && window_q[0].leave >= 0 && window_q[0].leave < now)
+      void'(window_q.pop_front());
+
+    // admit the next sample into a slot free in the next cycle
+    occupied = 0;
+    foreach (window_q[n]) begin
+      if (window_q[n].entry >= 0 && (window_q[n].leave < 0 || window_q[n].leave > now))
+        occupied++;
+      if (window_q[n].entry < 0) begin
+        if (occupied < 4 && window_q[n].ready <= now + 1)
+          window_q[n].entry = now + 1;
+        break;
+      end
+    end
+  endfunction
+
   always @(posedge clk) begin
     cycle = cycle + 1;
 
@@ -137,9 +274,16 @@ module hge_level_tb;
       expected_q.delete();
       sent_q.delete();
       latency_q.delete();
+      window_q.delete();
+      due_q.delete();
+      last_leave = -1;
+      window_number = 0;
       sent = 0;
       returned = 0;
     end
+
+    // step the window reference
+    window_step(cycle);
 
     // check results in order
     if (checking && res_valid) begin
@@ -152,6 +296,15 @@ module hge_level_tb;
         expected = expected_q.pop_front();
         sent_cycle = sent_q.pop_front();
         latency_limit = latency_q.pop_front();
+        if (due_q.size() == 0) begin
+          fail($sformatf("result %0d in cycle %0d before the reference's last grant", results, cycle));
+        end else begin
+          window_result_t reference;
+          reference = due_q.pop_front();
+          if (cycle != reference.due)
+            fail($sformatf("sample %0d: res_valid in cycle %0d, expected %0d (window entry %0d, last grant %0d)",
+                           reference.number, cycle, reference.due, reference.entry, reference.last_grant));
+        end
         if (res_feat !== expected)
           fail($sformatf("result %0d: res_feat %08x, expected %08x", results, res_feat, expected));
         if (latency_limit > 0 && cycle - sent_cycle != latency_limit)
@@ -192,6 +345,8 @@ module hge_level_tb;
       expected_q.push_back(level_features(0, pos));
       sent_q.push_back(cycle + 1);
       latency_q.push_back(lone ? 12 + bank_load(corners) : 0);
+      window_enter(corners, cycle + 6);
+      window_number++;
       sent++;
     end
   end
@@ -290,26 +445,142 @@ module hge_level_tb;
     end
   endtask
 
-  function automatic logic [59:0] random_position();
-    return {20'($urandom), 20'($urandom), 20'($urandom)};
+  // wait until the reference window is empty
+  task automatic window_wait();
+    int wait_cycles;
+    wait_cycles = 0;
+    while (source_q.size() > 0 || window_q.size() > 0) begin
+      @(posedge clk);
+      wait_cycles++;
+      if (wait_cycles > 1000) begin
+        fail("window reference never empties");
+        return;
+      end
+    end
+  endtask
+
+  bit merge_seen [4][8][4][8];
+
+  // count the merges of a burst that decide a result cycle and are not yet seen
+  function automatic int new_merges(logic [59:0] positions [$], logic [11:0] res, int first_slot, bit mark);
+    int due [4];
+    int skipped [4];
+    merge_t merges [$];
+    merge_t unused [$];
+    int count;
+
+    count = 0;
+    burst_timing(positions, res, '{-1, -1, -1, -1}, due, merges);
+    foreach (merges[m]) begin
+      int older;
+      int younger;
+      older = (first_slot + merges[m].older) % 4;
+      younger = (first_slot + merges[m].younger) % 4;
+      if (!merge_seen[older][merges[m].older_corner][younger][merges[m].younger_corner]) begin
+        burst_timing(positions, res, merges[m], skipped, unused);
+        if (skipped != due) begin
+          count++;
+          if (mark)
+            merge_seen[older][merges[m].older_corner][younger][merges[m].younger_corner] = 1'b1;
+        end
+      end
+    end
+    return count;
   endfunction
 
-  // position inside cell (cx, cy, cz) at resolution res
-  function automatic logic [59:0] cell_position(int cx, int cy, int cz, logic [11:0] res);
-    logic [59:0] pos;
-    int coord [3];
-    coord[0] = cx;
-    coord[1] = cy;
-    coord[2] = cz;
-    for (int axis = 0; axis < 3; axis++) begin
-      longint low;
-      longint high;
-      low = ((longint'(coord[axis]) << 20) + res - 1) / res;
-      high = ((longint'(coord[axis] + 1) << 20) + res - 1) / res - 1;
-      pos[20*axis +: 20] = 20'(low + longint'($urandom) % (high - low + 1));
+  // timed bursts of up to four samples, each sent once the window is empty
+  task automatic window_bursts(int count);
+    logic [11:0] sizes [$];
+    logic [11:0] res;
+    logic [59:0] history [$];
+    int loads [5];
+    int pairs;
+    int paired;
+    int seen;
+
+    merged_reads = 0;
+    merged_lanes = 0;
+    held_reads = 0;
+    merged_pairs = '{default: '{default: 0}};
+    merge_seen = '{default: '{default: '{default: '{default: 1'b0}}}};
+    loads = '{default: 0};
+    paired = 0;
+    sizes = '{12'd16, 12'd64, 12'd256, 12'd1024, 12'd2048, 12'd4095};
+    for (int burst = 0; burst < count; burst++) begin
+      logic [59:0] positions [$];
+      int first_slot;
+      int found;
+
+      // change the resolution every few bursts, with nothing in flight
+      if (burst % 32 == 0) begin
+        drain();
+        res = $urandom_range(3) == 0 ? 12'($urandom_range(16, 4095)) : sizes[$urandom_range(sizes.size() - 1)];
+        resolution_write(res);
+      end
+
+      // prefer a burst whose result cycles depend on a merge not yet seen
+      first_slot = int'((window_number + source_q.size()) % 4);
+      found = 0;
+      for (int candidate = 0; candidate < 6 && found == 0; candidate++) begin
+        build_burst(res, history, positions);
+        found = new_merges(positions, res, first_slot, 1'b0);
+      end
+      foreach (positions[n]) begin
+        corners_t corners;
+        corners = sample_corners(positions[n], res);
+        loads[bank_load(corners)]++;
+        paired += int'(shares_word(corners));
+        history.push_back(positions[n]);
+      end
+
+      // load fresh entries now and then, which needs an empty partition
+      if (burst % 8 == 0) begin
+        drain();
+        load_corners(positions);
+      end else begin
+        window_wait();
+      end
+
+      // send it back to back when a merge decides it, else with random gaps
+      if (found > 0) begin
+        source_percent = 100;
+        void'(new_merges(positions, res, first_slot, 1'b1));
+      end else begin
+        source_percent = $urandom_range(1) ? 100 : $urandom_range(30, 90);
+      end
+      foreach (positions[n]) begin
+        source_q.push_back(positions[n]);
+        lone_q.push_back(1'b0);
+      end
+      if (burst % 200 == 199)
+        $display("%s: %0d timed bursts, %0d reads shared across samples", test_name, burst + 1, merged_reads);
     end
-    return pos;
-  endfunction
+    drain();
+    source_percent = 100;
+
+    // every kind of sharing must have happened
+    pairs = 0;
+    seen = 0;
+    for (int older = 0; older < 4; older++)
+      for (int younger = 0; younger < 4; younger++) begin
+        if (merged_pairs[older][younger] > 0)
+          pairs++;
+        for (int k = 0; k < 8; k++)
+          for (int j = 0; j < 8; j++)
+            seen += merge_seen[older][k][younger][j];
+      end
+    $display("%s: %0d shared reads (%0d on another lane), %0d requests held behind an older sample",
+             test_name, merged_reads, merged_lanes, held_reads);
+    for (int older = 0; older < 4; older++)
+      $display("%s: reads of slot %0d shared with slots 0 to 3: %0d %0d %0d %0d", test_name, older,
+               merged_pairs[older][0], merged_pairs[older][1], merged_pairs[older][2], merged_pairs[older][3]);
+    $display("%s: samples with one, two and four reads on a bank: %0d, %0d, %0d; %0d with two corners on one word",
+             test_name, loads[1], loads[2], loads[4], paired);
+    $display("%s: slot pairs sharing a read: %0d of 12; %0d slot and corner pairs whose merge decides a result cycle",
+             test_name, pairs, seen);
+    if (merged_reads == 0 || merged_lanes == 0 || held_reads == 0 || loads[2] == 0 || loads[4] == 0 || paired == 0 || pairs < 12)
+      fail("timed bursts missed a kind of sharing");
+  endtask
 
   // March C- on every bank
   task automatic march(logic [BANKS-1:0] expected_fail);
@@ -443,6 +714,9 @@ module hge_level_tb;
     if (latency_max > 16)
       fail($sformatf("lone latency %0d over 16", latency_max));
 
+    $display("basic: timed bursts");
+    window_bursts(800);
+
     $display("basic: random positions at every resolution size");
     sizes = '{12'd0, 12'd1, 12'd2, 12'd3, 12'd5, 12'd8, 12'd15, 12'd31, 12'd64, 12'd127, 12'd255,
               12'd256, 12'd511, 12'd512, 12'd1000, 12'd1024, 12'd2047, 12'd2048, 12'd3001, 12'd4095};
@@ -463,6 +737,9 @@ module hge_level_tb;
     logic [59:0] base;
     int count;
     longint cycles;
+
+    $display("stream: timed bursts");
+    window_bursts(800);
 
     $display("stream: random positions, random gaps");
     for (int n = 0; n < 96; n++)
@@ -537,6 +814,95 @@ module hge_level_tb;
     for (int n = 0; n < 8; n++)
       table_check($urandom_range(TABLE_SIZE - 1));
     table_check(h);
+
+    test_scan();
+  endtask
+
+  // write every entry of one word through the register port
+  task automatic word_write(int word);
+    for (int n = 0; n < 32; n++)
+      table_write(word * 32 + n, 16'($urandom));
+  endtask
+
+  task automatic word_check(int word);
+    for (int n = 0; n < 32; n++)
+      table_check(word * 32 + n);
+  endtask
+
+  // one BIST write of every bit of a word in all banks
+  task automatic bist_write(int word, bit value);
+    @(negedge clk);
+    bist_mode = 1'b1;
+    @(negedge clk);
+    bist_valid = 1'b1;
+    bist_we = 1'b1;
+    bist_addr = 8'(word);
+    bist_data = value;
+    bist_check = 1'b0;
+    @(negedge clk);
+    bist_valid = 1'b0;
+    bist_we = 1'b0;
+    repeat (4) @(negedge clk);
+    bist_mode = 1'b0;
+    repeat (2) @(posedge clk);
+  endtask
+
+  // shift: no table write or BIST write reaches a bank while scan_en is high
+  task automatic test_scan();
+    int h;
+    int cfg_word;
+    int bist_word;
+
+    $display("scan: loading two words");
+    h = $urandom_range(TABLE_SIZE - 1);
+    cfg_word = h / 32;
+    bist_word = (cfg_word + $urandom_range(1, 255)) % 256;
+    word_write(cfg_word);
+    word_write(bist_word);
+
+    // Ignore the outputs from here to the reset, because a netlist with stitched
+    // chains shifts every flip-flop while scan_en is high.
+    $display("scan: table write and BIST write with scan_en high");
+    @(negedge clk);
+    checking = 1'b0;
+    scan_en = 1'b1;
+    test_mode = 1'b1;
+    repeat (2) @(negedge clk);
+    cfg_req = 1'b1;
+    cfg_we = 1'b1;
+    cfg_addr = 16'(h);
+    cfg_wdata = {16'h0, ~table_model[0][h]};
+    @(negedge clk);
+    cfg_req = 1'b0;
+    repeat (20) @(negedge clk);
+    bist_write(bist_word, 1'b1);
+
+    // flush chains of up to 350 flip-flops, then reset
+    repeat (400) @(negedge clk);
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    @(negedge clk);
+    rst = 1'b1;
+    repeat (6) @(posedge clk);
+    @(negedge clk);
+    rst = 1'b0;
+    repeat (2) @(posedge clk);
+    res_model[0] = 12'h000;
+    fail_expected = '0;
+    checking = 1'b1;
+
+    $display("scan: both words unchanged");
+    word_check(cfg_word);
+    word_check(bist_word);
+
+    $display("scan: table write and BIST write after scan_en falls");
+    table_write(h, ~table_model[0][h]);
+    table_check(h);
+    bist_write(bist_word, 1'b1);
+    for (int n = 0; n < 32; n++)
+      table_model[0][bist_word * 32 + n] = 16'hFFFF;
+    word_check(bist_word);
+    word_check(cfg_word);
   endtask
 
   // reset: mid-traffic, then the table is kept and the resolution cleared
