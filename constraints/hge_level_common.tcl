@@ -18,7 +18,9 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 
 # test pins
 set static_inputs {}
-if {$mode eq "shift"} {
+if {[info exists ::abstract_view] && $::abstract_view} {
+    # An abstract serves the top in every mode, so its test pins stay free and its arcs cover scan and function.
+} elseif {$mode eq "shift"} {
     # test_mode stays high for a whole test, so every clock gate is open.
     set_case_analysis 1 [get_ports test_mode]
     lappend static_inputs test_mode
@@ -35,7 +37,12 @@ set inputs {}
 foreach port [all_inputs -no_clocks] {
     if {[get_name $port] ni $static_inputs} { lappend inputs $port }
 }
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+if {[info exists ::abstract_view] && $::abstract_view} {
+    # The timing model adds the clock's driving cell to every arc, so an abstract is written without it.
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+} else {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # spine budgets

@@ -2,9 +2,12 @@
 
 HGE_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 LEVEL_BUILD = $(HGE_ROOT)/build/hge_level
+LEVEL_RESULTS = $(LEVEL_BUILD)/results/asap7/hge_level/base
+LEVEL_STAMPS = $(LEVEL_BUILD)/stamps
 
 # The platform overwrites DONT_USE_CELLS, so the list is passed on the command line. DFFHQx4 has no scan twin.
-# SDFH stays usable, so that repair can still size the flops after the scan swap.
+# SDFH stays usable, so that repair can still size the flops after the scan swap. ICG stays out of repair's
+# reach, while the clock gates that the RTL instantiates keep their cells.
 LEVEL_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
 
 LEVEL_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
@@ -13,28 +16,64 @@ LEVEL_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=4 \
 	DONT_USE_CELLS='$(LEVEL_DONT_USE)'
 
-.PHONY: hge_level-synth hge_level-floorplan hge_level-place hge_level-cts hge_level-route hge_level-final hge_level-abstract hge_level-check
+# stage inputs
+LEVEL_CONFIG = $(HGE_ROOT)/flow/hge_level/config.mk
+LEVEL_SDC = $(HGE_ROOT)/constraints/hge_level_func.sdc $(HGE_ROOT)/constraints/hge_level_common.tcl
+LEVEL_RTL = $(HGE_ROOT)/rtl/hge_pkg.sv $(HGE_ROOT)/rtl/hge_level.sv $(wildcard $(HGE_ROOT)/rtl/lvl_*.sv) \
+	$(HGE_ROOT)/rtl/sram_256x64.sv $(HGE_ROOT)/rtl/clock_gate.sv $(wildcard $(HGE_ROOT)/rtl/sync_2ff.sv)
+LEVEL_HOOKS = $(HGE_ROOT)/flow/hge_level
+LEVEL_COMMON = $(HGE_ROOT)/flow/common
+
+# Each stage runs through scripts/stage_run, which compares the digest of its command and inputs with its
+# stamp, so a stage reruns when the content of an input changes and never for a date alone. A later stage
+# follows because its input is the database that changed. A stage whose product is gone runs again.
+# Arguments: stamp, command, product, inputs.
+define run_stage
+	test -f $(3) || rm -f $(LEVEL_STAMPS)/$(1)
+	$(HGE_ROOT)/scripts/stage_run $(LEVEL_STAMPS)/$(1) "$(2)" $(4)
+endef
+
+.PHONY: hge_level-synth hge_level-floorplan hge_level-place hge_level-cts hge_level-route hge_level-final
+.PHONY: hge_level-abstract hge_level-check
 
 hge_level-synth:
-	$(LEVEL_ORFS) synth
+	$(call run_stage,synth,$(LEVEL_ORFS) do-yosys-canonicalize do-yosys do-1_synth,$(LEVEL_RESULTS)/1_synth.odb,\
+		$(LEVEL_RTL) $(LEVEL_SDC) $(LEVEL_CONFIG))
 
-hge_level-floorplan:
-	$(LEVEL_ORFS) floorplan
+hge_level-floorplan: hge_level-synth
+	$(call run_stage,floorplan,$(LEVEL_ORFS) do-floorplan,$(LEVEL_RESULTS)/2_floorplan.odb,\
+		$(LEVEL_RESULTS)/1_synth.odb $(LEVEL_SDC) $(LEVEL_CONFIG) \
+		$(LEVEL_HOOKS)/macros.tcl $(LEVEL_HOOKS)/pdn.tcl $(LEVEL_HOOKS)/post_floorplan.tcl $(LEVEL_COMMON))
 
-hge_level-place:
-	$(LEVEL_ORFS) place
+hge_level-place: hge_level-floorplan
+	$(call run_stage,place,$(LEVEL_ORFS) do-place,$(LEVEL_RESULTS)/3_place.odb,\
+		$(LEVEL_RESULTS)/2_floorplan.odb $(LEVEL_SDC) $(LEVEL_CONFIG) \
+		$(LEVEL_HOOKS)/pins.tcl $(LEVEL_HOOKS)/post_global_place.tcl $(LEVEL_COMMON))
 
-hge_level-cts:
-	$(LEVEL_ORFS) cts
+hge_level-cts: hge_level-place
+	$(call run_stage,cts,$(LEVEL_ORFS) do-cts,$(LEVEL_RESULTS)/4_cts.odb,\
+		$(LEVEL_RESULTS)/3_place.odb $(LEVEL_SDC) $(LEVEL_CONFIG) \
+		$(LEVEL_HOOKS)/pre_cts.tcl $(LEVEL_HOOKS)/post_cts.tcl $(LEVEL_COMMON))
 
-hge_level-route:
-	$(LEVEL_ORFS) route
+hge_level-route: hge_level-cts
+	$(call run_stage,route,$(LEVEL_ORFS) do-route,$(LEVEL_RESULTS)/5_route.odb,\
+		$(LEVEL_RESULTS)/4_cts.odb $(LEVEL_SDC) $(LEVEL_CONFIG))
 
-hge_level-final:
-	$(LEVEL_ORFS) finish
+hge_level-final: hge_level-route
+	$(call run_stage,final,$(LEVEL_ORFS) do-finish do-gds,$(LEVEL_RESULTS)/6_final.gds,\
+		$(LEVEL_RESULTS)/5_route.odb $(LEVEL_SDC) $(LEVEL_CONFIG))
+
+# Each corner's view is written in a session of its own, from the latest database that exists.
+ABSTRACT_DIR = $(LEVEL_BUILD)/abstract
+ABSTRACT_SOURCE ?= $(lastword $(basename $(notdir $(wildcard \
+	$(LEVEL_RESULTS)/3_place.odb $(LEVEL_RESULTS)/4_cts.odb $(LEVEL_RESULTS)/5_route.odb $(LEVEL_RESULTS)/6_final.odb))))
+ABSTRACT_COMMAND = test -n '$(ABSTRACT_SOURCE)' && for corner in WC BC TC; do \
+	$(LEVEL_ORFS) run RUN_SCRIPT=$(LEVEL_HOOKS)/abstract.tcl RUN_LOG_NAME_STEM=abstract_\$$corner \
+	ABSTRACT_CORNER=\$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) ABSTRACT_DIR=$(ABSTRACT_DIR) || exit 1; done
 
 hge_level-abstract:
-	$(LEVEL_ORFS) generate_abstract
+	$(call run_stage,abstract,$(ABSTRACT_COMMAND),$(ABSTRACT_DIR)/hge_level_TC.lib,\
+		$(LEVEL_RESULTS)/$(ABSTRACT_SOURCE).odb $(LEVEL_SDC) $(LEVEL_CONFIG) $(LEVEL_HOOKS)/abstract.tcl)
 
 # floorplan and scan targets on the placed database
 hge_level-check: hge_level-place

@@ -27,6 +27,7 @@ export CORNER = WC
 export CORNERS = WC BC
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TC_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # synthesis
 export SYNTH_HIERARCHICAL = 1
@@ -56,3 +57,8 @@ export PRE_CTS_TCL = $(LEVEL_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
+
+# routing
+# The collar nets are held against repair, which repair_timing after global routing stops on (ODB-0373),
+# so timing is repaired after the clock tree only.
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -3,35 +3,107 @@
 global bank_clock_nets
 source $::env(HGE_ROOT)/flow/common/macro_pins.tcl
 
-# hang each bank on the register tree
-# A bank is clocked one buffer ahead of its own registers: its pin goes on the input net of the clock
-# buffer that drives most of its collar registers, counting a gated register at its clock gate. The lead
-# is the hold margin of the bank pins, whose nets take no hold buffer.
-set collar [macro_pins::collar fakeram_256x64]
-set block [ord::get_db_block]
-foreach entry $bank_clock_nets {
-    lassign $entry bank root
-    set leaves [dict create]
-    foreach name [dict get $collar owners [$bank getName]] {
-        set net [[[$block findInst $name] findITerm CLK] getNet]
-        set gate [macro_pins::driver $net]
-        if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]]} { set net [[$gate findITerm CLK] getNet] }
-        dict incr leaves [$net getName]
-    }
-    set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
-    set net $root
-    if {$leaf ne ""} {
-        set buffer [macro_pins::driver [$block findNet $leaf]]
-        if {$buffer ne "" && [$buffer findITerm A] ne "NULL"} { set net [[$buffer findITerm A] getNet] }
-    }
-    [$bank findITerm clk] connect $net
-    utl::info FLW 931 "[$bank getName] clocked from [$net getName]"
-}
-
 # budgets against the built tree
 set ::clock_tree_built 1
 source $::env(HGE_ROOT)/constraints/hge_level_func.sdc
 set_wire_rc -clock -layer M5
+log_cmd estimate_parasitics -placement
+
+# The pin at which a register joins the main tree: its own clock pin, or the clock pin of the gate above it.
+proc tree_sink {inst} {
+    set sink [$inst findITerm CLK]
+    set net [$sink getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [macro_pins::driver $net]
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} { return [$driver findITerm CLK] }
+        if {![string match BUF* $master]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    return $sink
+}
+
+# The early or late rising clock arrival in ps at a pin, at one corner.
+proc clock_arrival {pin corner side} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    set found [::clock_arrival::edges $vertex rise $side]
+    set key [list clk $corner rise]
+    if {![dict exists $found $key]} { return "" }
+    return [expr {[dict get $found $key] * 1e12}]
+}
+
+# Put a buffer between a clock net and some of its sinks, placed at their centre.
+proc insert_lag {net sinks cell name} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set x 0
+    set y 0
+    foreach sink $sinks {
+        $sink disconnect
+        $sink connect $output
+        lassign [[$sink getInst] getLocation] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+    }
+    $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+    $buffer setPlacementStatus PLACED
+}
+
+# clock each bank ahead of its registers
+# A bank's pin goes on the tree net that clocks most of its registers, where they join the main tree, and
+# those registers are moved one delay buffer further down, so that the bank leads them by the buffer's delay.
+# Buffers are added until the latest bank clock leads the earliest register clock by the lead below at the
+# fast corner. The lead is the hold margin of the bank pins, whose nets take no hold buffer. A gated
+# register counts at its clock gate, because the bank's own clock is never gated.
+set lead_ps 25.0
+set delay_cell BUFx2_ASAP7_75t_R
+set count 0
+set collar [macro_pins::collar fakeram_256x64]
+set block [ord::get_db_block]
+foreach entry $bank_clock_nets {
+    set bank [lindex $entry 0]
+    set registers [dict get $collar owners [$bank getName]]
+    set groups [dict create]
+    foreach name $registers {
+        set sink [tree_sink [$block findInst $name]]
+        dict lappend groups [[$sink getNet] getName] $sink
+    }
+    set busiest ""
+    dict for {net sinks} $groups {
+        if {$busiest eq "" || [llength $sinks] > [llength [dict get $groups $busiest]]} { set busiest $net }
+    }
+    [$bank findITerm clk] connect [$block findNet $busiest]
+
+    set stages 0
+    set lead ""
+    while {$stages < 4} {
+        dict for {net sinks} $groups {
+            insert_lag [$block findNet $net] $sinks $delay_cell bank_clock_lag[incr count]
+        }
+        incr stages
+        estimate_parasitics -placement
+        set bank_late [clock_arrival [$bank getName]/clk BC max]
+        set register_early [tcl::mathfunc::min {*}[lmap name $registers {clock_arrival $name/CLK BC min}]]
+        set lead [expr {$register_early - $bank_late}]
+        if {$lead >= $lead_ps} break
+
+        # the next stage goes on the nets that the new buffers drive
+        set next [dict create]
+        foreach sink [concat {*}[dict values $groups]] {
+            dict lappend next [[$sink getNet] getName] $sink
+        }
+        set groups $next
+    }
+    utl::info FLW 931 [format "%s clocked from %s, leading its registers by %.1f ps at BC through %d buffers" \
+        [$bank getName] $busiest $lead $stages]
+}
+global_connect
 log_cmd estimate_parasitics -placement
 
 # repair and legalize
