@@ -89,3 +89,23 @@ estimates. Placement figures use placement parasitics and ideal clocks.
      - 
      - 
      - ``azov_hge_place.rst``
+   * - C5
+     - ``hge_level``
+     - clock tree
+     - +0.1
+     - 0
+     - -3.0 (FF)
+     - 
+     - 
+     - 14,394 with banks
+     - ``hge_level_cts.rst``
+   * - G1
+     - ``hge_level``
+     - global route
+     - -35.6
+     - -437
+     - -16.4 (FF)
+     - 0
+     - not routed
+     - 14,500 with banks
+     - ``hge_level_cts.rst``
