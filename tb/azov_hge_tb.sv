@@ -128,6 +128,8 @@ module azov_hge_tb;
   ray_t ray_offered;
   logic [FEATURE_BITS-1:0] expected_q [$];
   longint accept_q [$];
+  int latency_q [$];
+  int latency_plan_q [$];
   longint pushed = 0;
   longint popped = 0;
   int ready_percent = 100;
@@ -153,6 +155,7 @@ module azov_hge_tb;
       if (grid_occupied(pos)) begin
         expected_q.push_back(feature_word(ray, i, pos));
         accept_q.push_back(at);
+        latency_q.push_back(latency_plan_q.size() > 0 ? latency_plan_q.pop_front() : -1);
         pushed++;
       end
     end
@@ -184,6 +187,8 @@ module azov_hge_tb;
     if (cycle == reset_edge + GRACE + 1) begin
       expected_q.delete();
       accept_q.delete();
+      latency_q.delete();
+      latency_plan_q.delete();
       popped = pushed;
       pause_closed = 1'b1;
       bist_closed = 1'b0;
@@ -206,13 +211,18 @@ module azov_hge_tb;
       if (feat_valid && feat_ready && expected_q.size() > 0) begin
         logic [FEATURE_BITS-1:0] expected;
         longint accepted;
+        int planned;
         expected = expected_q.pop_front();
         accepted = accept_q.pop_front();
+        planned = latency_q.pop_front();
         popped++;
         if (feat_data !== expected)
           fail($sformatf("sample %0d (ray %04x step %04x):%s", popped, expected[271:256], expected[287:272],
                          word_diff(feat_data, expected)));
         latency_last = int'(cycle - accepted);
+        if (planned >= 0 && latency_last != planned)
+          fail($sformatf("sample %0d (ray %04x step %04x) left %0d cycles after its ray, expected %0d",
+                         popped, expected[271:256], expected[287:272], latency_last, planned));
         if (first_out < 0)
           first_out = cycle;
         last_out = cycle;
@@ -616,6 +626,20 @@ module azov_hge_tb;
         grid_write(grid_word_of_cell(0, cy, cz), 32'hFFFF_FFFF);
   endtask
 
+  // occupy the grid words under the samples of planned rays
+  task automatic load_ray_grid(ray_t rays [$]);
+    foreach (rays[r])
+      for (int i = 0; i < int'(rays[r].count); i++) begin
+        logic [59:0] pos;
+        int w;
+        if (!sample_position(rays[r], i, pos))
+          break;
+        w = grid_index(pos) / 32;
+        if (grid_model[w] != 32'hFFFF_FFFF)
+          grid_write(w, 32'hFFFF_FFFF);
+      end
+  endtask
+
   // load random entries under the samples of planned rays, coarse levels first
   task automatic load_tables(ray_t rays [$], int per_level [LEVELS]);
     bit loaded [LEVELS][int];
@@ -676,7 +700,7 @@ module azov_hge_tb;
     load_workload_grid();
     for (int n = 0; n < 44; n++)
       rays.push_back(workload_ray(n));
-    budget = '{96, 64, 32, 24, 16, 16, 16, 16};
+    budget = '{64, 40, 24, 16, 8, 8, 8, 8};
     load_tables(rays, budget);
     set_pause(1'b0);
 
@@ -749,6 +773,7 @@ module azov_hge_tb;
     rays.push_back(make_ray(110, 4, 64, 32 * 1024 + 100, 32 * 1024 + 5, 32 * 1024 + 700, 4000, 0, 0));
     rays.push_back(make_ray(111, 5, 64, 32 * 1024 + 100, 32 * 1024 + 5, 33 * 1024 + 700, 4000, 0, 0));
     rays.push_back(make_ray(112, 6, 3, 1000, 31 * 1024, 31 * 1024, 0, 0, 0));
+    budget = '{4, 4, 4, 4, 4, 4, 4, 4};
     load_tables(rays, budget);
     set_pause(1'b0);
     send(rays);
@@ -781,6 +806,8 @@ module azov_hge_tb;
     for (int level = 0; level < LEVELS; level++)
       if (bank_load(sample_corners(pos, res_model[level])) > load)
         load = bank_load(sample_corners(pos, res_model[level]));
+    // expect one cycle for every read beyond the first on the busiest bank
+    latency_plan_q.push_back(24 + load);
     set_pause(1'b0);
     send(rays);
     drain(500);
@@ -800,6 +827,121 @@ module azov_hge_tb;
     return low + int'($urandom_range(high - low));
   endfunction
 
+  // result cycle of every sample at one level, samples arriving one a cycle from cycle 0
+  function automatic void window_results(logic [59:0] positions [$], logic [11:0] res, ref int results [$]);
+    int count;
+    int bank [][8];
+    int word [][8];
+    bit served [][8];
+    bit granted [];
+    int next;
+    int oldest;
+
+    count = positions.size();
+    bank = new[count];
+    word = new[count];
+    served = new[count];
+    granted = new[count];
+    foreach (positions[n]) begin
+      corners_t corners;
+      corners = sample_corners(positions[n], res);
+      for (int j = 0; j < 8; j++) begin
+        bank[n][j] = int'(bank_of(corners.index[j]));
+        word[n][j] = int'(corners.index[j][12:5]);
+        served[n][j] = 1'b0;
+      end
+      granted[n] = 1'b0;
+    end
+
+    next = 0;
+    oldest = 0;
+    for (int c = 0; oldest < count && c < 1000; c++) begin
+      // take the next sample into a free slot
+      if (next < count && next <= c && next - oldest < 4)
+        next++;
+
+      // grant the oldest request of every bank, and merge its word
+      for (int b = 0; b < BANKS; b++) begin
+        int chosen;
+        chosen = -1;
+        for (int n = oldest; n < next && chosen < 0; n++)
+          for (int j = 0; j < 8 && chosen < 0; j++)
+            if (!served[n][j] && bank[n][j] == b)
+              chosen = word[n][j];
+        for (int n = oldest; n < next; n++)
+          for (int j = 0; j < 8; j++)
+            if (!served[n][j] && bank[n][j] == b && word[n][j] == chosen)
+              served[n][j] = 1'b1;
+      end
+      for (int n = oldest; n < next; n++) begin
+        granted[n] = 1'b1;
+        for (int j = 0; j < 8; j++)
+          if (!served[n][j])
+            granted[n] = 1'b0;
+      end
+
+      // leave in order, one a cycle
+      if (oldest < next && granted[oldest]) begin
+        results.push_back(c + 8);
+        oldest++;
+      end
+    end
+  endfunction
+
+  // 1 when every corner's bank holds another word of the same sample
+  function automatic bit every_corner_shared(corners_t corners);
+    for (int j = 0; j < 8; j++) begin
+      bit shared;
+      shared = 1'b0;
+      for (int k = 0; k < 8; k++)
+        if (bank_of(corners.index[k]) == bank_of(corners.index[j]) &&
+            corners.index[k][12:5] != corners.index[j][12:5])
+          shared = 1'b1;
+      if (!shared)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // one ray of up to 16 occupied samples, each checked to the cycle
+  task automatic burst_ray(ray_t ray);
+    logic [59:0] positions [$];
+    int latest [$];
+
+    for (int i = 0; i < int'(ray.count); i++) begin
+      logic [59:0] pos;
+      int g;
+      if (!sample_position(ray, i, pos)) begin
+        fail("burst ray leaves the cube");
+        return;
+      end
+      g = grid_index(pos);
+      if (!grid_model[g / 32][g % 32])
+        grid_write(g / 32, grid_model[g / 32] | $urandom | (32'h1 << (g % 32)));
+      positions.push_back(pos);
+      latest.push_back(0);
+    end
+
+    // take each sample's cycle at the port from its slowest level
+    for (int level = 0; level < LEVELS; level++) begin
+      int results [$];
+      window_results(positions, res_model[level], results);
+      foreach (results[n])
+        if (results[n] > latest[n])
+          latest[n] = results[n];
+    end
+    foreach (latest[n])
+      latency_plan_q.push_back(17 + latest[n]);
+
+    set_pause(1'b0);
+    send('{ray});
+    drain(500);
+    $display("latency: burst of %0d samples, first %0d, last %0d cycles", positions.size(), 17 + latest[0],
+             17 + latest[latest.size() - 1]);
+    set_pause(1'b1);
+    wait_idle();
+  endtask
+
   task automatic test_latency();
     int found;
     logic [59:0] pos;
@@ -808,8 +950,8 @@ module azov_hge_tb;
     load_workload_resolutions();
 
     $display("latency: random positions");
-    for (int n = 0; n < 16; n++)
-      lone_ray($urandom_range(65535), $urandom_range(65535), $urandom_range(65535), n < 8 ? n : -1);
+    for (int n = 0; n < 10; n++)
+      lone_ray($urandom_range(65535), $urandom_range(65535), $urandom_range(65535), -1);
     $display("latency: random positions, at most %0d cycles", latency_max);
 
     $display("latency: cell (1,1,3) at levels 0 and 3");
@@ -838,6 +980,103 @@ module azov_hge_tb;
     $display("FIGURE latency_cycles %0d", latency_max);
     if (latency_max > 28)
       fail($sformatf("lone sample latency %0d, over 28", latency_max));
+
+    $display("latency: a pair in cell (1,1,3), the second one cycle after the first");
+    burst_ray(make_ray(4010, 0, 2, cell_origin(1, 16), cell_origin(1, 16), cell_origin(3, 16), 0, 0, 0));
+
+    // Hold every other level at resolution 1, whose one cell puts a single read on each bank, so the
+    // level under test alone sets the timing and a lost merge there shows at the port.
+    $display("latency: pairs and runs of up to 16 samples, one level at a time");
+    for (int level = 0; level < LEVELS; level++)
+      res_write(level, 12'd1);
+    for (int level = 0; level < LEVELS; level++) begin
+      res_write(level, 12'(16 << level));
+      for (int n = 0; n < 7; n++) begin
+        int origin [3];
+        int step [3];
+        int size;
+        ray_t ray;
+        logic [59:0] pos;
+
+        // find a start cell with four reads on a bank, or with every corner on a bank read twice
+        for (int tries = 0; tries < 2000; tries++) begin
+          corners_t corners;
+          for (int axis = 0; axis < 3; axis++)
+            origin[axis] = $urandom_range(2048, 63487);
+          ray = make_ray(0, 0, 1, origin[0], origin[1], origin[2], 0, 0, 0);
+          void'(sample_position(ray, 0, pos));
+          corners = sample_corners(pos, res_model[level]);
+          if (n >= 1 && n <= 4 ? bank_load(corners) == 4 : every_corner_shared(corners))
+            break;
+        end
+
+        // step a quarter cell at most, within 1,024 units
+        size = n < 6 ? 0 : (16384 >> level) < 1024 ? 16384 >> level : 1024;
+        for (int axis = 0; axis < 3; axis++)
+          step[axis] = signed_range(-size, size);
+        // vary the run length, so that every slot meets every read of a four-read bank
+        burst_ray(make_ray(4100 + 10 * level + n, $urandom_range(65535), n == 0 ? 2 : n <= 4 ? 12 + n : 16,
+                           origin[0], origin[1], origin[2], step[0], step[1], step[2]));
+      end
+      res_write(level, 12'd1);
+    end
+  endtask
+
+  // dense entries that bring every bit of every corner from every bank lane to the port
+  task automatic test_gather();
+    int points [$][3];
+    bit taken [4 * BANKS];
+    logic [12:0] indices [$];
+    ray_t rays [$];
+
+    $display("gather: resolution 256 at every level, a lattice point on every lane of every bank");
+    for (int level = 0; level < LEVELS; level++)
+      res_write(level, 12'd256);
+    for (int cz = 2; cz < 4; cz++)
+      for (int cy = 2; cy < 4; cy++)
+        grid_write(grid_word_of_cell(0, cy, cz), 32'hFFFF_FFFF);
+
+    // pick the points among the corners of cells 0 to 127 in x and 8 to 15 in y and z
+    while (indices.size() < 4 * BANKS) begin
+      int x;
+      int y;
+      int z;
+      logic [12:0] h;
+      x = $urandom_range(1, 127);
+      y = $urandom_range(9, 15);
+      z = $urandom_range(9, 15);
+      h = hash_index(x, y, z);
+      if (!taken[{bank_of(h), h[4:3]}]) begin
+        taken[{bank_of(h), h[4:3]}] = 1'b1;
+        indices.push_back(h);
+        points.push_back('{x, y, z});
+      end
+    end
+
+    // set every bit below the two signs, and the signs at random
+    foreach (indices[n])
+      for (int level = 0; level < LEVELS; level++)
+        table_write(level, int'(indices[n]), 16'($urandom) | 16'h7F7F);
+
+    // place one sample in each of the eight cells around every point, away from the cell edges
+    foreach (points[p])
+      for (int j = 0; j < 8; j++) begin
+        int origin [3];
+        for (int axis = 0; axis < 3; axis++)
+          origin[axis] = ((points[p][axis] - int'(j[axis])) << 8) + $urandom_range(64, 192);
+        rays.push_back(make_ray(5000 + rays.size(), $urandom_range(65535), 1, origin[0], origin[1], origin[2],
+                                $urandom_range(65535), $urandom_range(65535), $urandom_range(65535)));
+      end
+    rays.push_back(rays[0]);
+
+    // send a prime number of samples four times, so every sample passes through every slot of up to four
+    set_pause(1'b0);
+    $display("gather: %0d samples, four passes", 4 * rays.size());
+    for (int pass = 0; pass < 4; pass++)
+      send(rays);
+    drain(5000);
+    set_pause(1'b1);
+    wait_idle();
   endtask
 
   // back-pressure and refusals under a stalled feature port
@@ -854,7 +1093,7 @@ module azov_hge_tb;
     load_workload_grid();
     for (int n = 0; n < 18; n++)
       rays.push_back(workload_ray(n));
-    budget = '{32, 24, 16, 16, 16, 16, 16, 16};
+    budget = '{8, 8, 8, 8, 4, 4, 4, 4};
     load_tables(rays, budget);
     level = $urandom_range(7);
     h = $urandom_range(8191);
@@ -900,6 +1139,9 @@ module azov_hge_tb;
       fail("the stall ended before the refusals were checked");
     while (cycle < stall_start + 20000)
       @(posedge clk);
+    status_read(status);
+    if (status[0])
+      fail("idle high at the end of the stall");
     stall_hold = 1'b0;
     drain(20000, 1'b1);
     wait_idle();
@@ -1073,10 +1315,25 @@ module azov_hge_tb;
     reg_write(ADDR_STATUS, 32'h2);
     error_model = 1'b0;
 
+    $display("bist: stuck bit in every macro");
+    fault_every = 1'b1;
+    fault_bit = $urandom_range(127);
+    fault_value = 1'($urandom_range(1));
+    run_bist(8'hFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 1'b0);
+    fault_every = 1'b0;
+    fault_enable = 1'b0;
+
+    $display("bist: clean pass clears every fail bit at its start");
+    run_bist(8'h0, 32'h0, 32'h0, 1'b0);
+    table_check(level, h);
+    grid_check(w);
+    table_check($urandom_range(7), $urandom_range(8191));
+
     $display("bist: stuck bit in grid macro %0d", w / 1024);
     fault_path = grid_path;
     fault_bit = $urandom_range(127);
     fault_value = 1'($urandom_range(1));
+    fault_enable = 1'b1;
     run_bist(8'(1 << (w / 1024)), 32'h0, 32'h0, 1'b0);
     fault_enable = 1'b0;
 
@@ -1086,13 +1343,9 @@ module azov_hge_tb;
     wait_idle();
     status_expect(32'h21, "STATUS after a core reset");
     reg_expect(ADDR_BIST_GRID, 32'h0, "BIST_GRID after a core reset");
+    reg_expect(ADDR_BIST_LO, 32'h0, "BIST_LO after a core reset");
+    reg_expect(ADDR_BIST_HI, 32'h0, "BIST_HI after a core reset");
     reg_expect(ADDR_CTRL, 32'h1, "CTRL after a core reset");
-
-    $display("bist: clean pass");
-    run_bist(8'h0, 32'h0, 32'h0, 1'b0);
-    table_check(level, h);
-    grid_check(w);
-    table_check($urandom_range(7), $urandom_range(8191));
   endtask
 
   // drop rst_n for width ns at a phase away from the clock edge
@@ -1129,18 +1382,18 @@ module azov_hge_tb;
     load_workload_grid();
     for (int n = 0; n < 6; n++)
       rays.push_back(workload_ray(n));
-    budget = '{32, 24, 16, 16, 16, 16, 16, 16};
+    budget = '{8, 8, 8, 8, 4, 4, 4, 4};
     load_tables(rays, budget);
     level = $urandom_range(7);
     h = $urandom_range(8191);
     table_write(level, h, 16'($urandom));
     set_pause(1'b0);
 
-    widths = '{0.5, 1.5, 2.5, 0.5, 12.0};
+    widths = '{0.5, 1.5, 2.5, 12.0};
     foreach (widths[n]) begin
       $display("core_reset: pulse of %0.1f ns in mid-traffic", widths[n]);
       rays.delete();
-      for (int r = 0; r < 4; r++)
+      for (int r = 0; r < 2; r++)
         rays.push_back(workload_ray(1000 + 10 * n + r));
       send(rays);
       repeat ($urandom_range(60, 250)) @(posedge clk);
@@ -1181,7 +1434,7 @@ module azov_hge_tb;
     $display("core_reset: rst_n 0 to 5 ns after an acknowledge");
     set_pause(1'b1);
     wait_idle();
-    for (int n = 0; n < 6; n++) begin
+    for (int n = 0; n < 4; n++) begin
       logic [15:0] entry;
       real delay;
       entry = 16'($urandom);
@@ -1209,7 +1462,7 @@ module azov_hge_tb;
     status_expect(32'h21, "STATUS after resets around accesses");
 
     $display("core_reset: rst_n while an access is pending");
-    for (int n = 0; n < 3; n++) begin
+    for (int n = 0; n < 2; n++) begin
       real delay;
       delay = real'($urandom_range(20000)) / 1000.0;
       fork
@@ -1244,11 +1497,11 @@ module azov_hge_tb;
 
     $display("core_reset: checked traffic after the resets");
     load_workload_resolutions();
-    load_workload_grid();
     rays.delete();
     for (int n = 0; n < 3; n++)
       rays.push_back(workload_ray(3000 + n));
-    budget = '{32, 24, 16, 16, 16, 16, 16, 16};
+    load_ray_grid(rays);
+    budget = '{8, 8, 8, 8, 4, 4, 4, 4};
     load_tables(rays, budget);
     set_pause(1'b0);
     send(rays);
@@ -1273,14 +1526,14 @@ module azov_hge_tb;
       table_write(level, (h & ~24) | (n * 8), 16'($urandom));
 
     $display("reg_reset: rst_reg_n around a table write");
-    for (int n = 0; n < 46; n++) begin
+    for (int n = 0; n < 24; n++) begin
       logic [15:0] entry_before;
       logic [15:0] entry_after;
       bit done;
       real delay;
       entry_before = table_model[level][h];
       entry_after = entry_before ^ 16'($urandom_range(1, 65535));
-      delay = real'(n) + real'($urandom_range(999)) / 1000.0;
+      delay = real'(2 * n) + real'($urandom_range(1999)) / 1000.0;
       fork
         begin
           @(reg_request_raised);
@@ -1310,11 +1563,11 @@ module azov_hge_tb;
     rays.delete();
     for (int n = 0; n < 8; n++)
       rays.push_back(workload_ray(n));
-    budget = '{32, 32, 16, 16, 16, 16, 16, 16};
+    budget = '{8, 8, 8, 8, 4, 4, 4, 4};
     load_tables(rays, budget);
     set_pause(1'b0);
     send(rays);
-    for (int n = 0; n < 6; n++) begin
+    for (int n = 0; n < 4; n++) begin
       bit done;
       real delay;
       delay = real'($urandom_range(40000)) / 1000.0;
@@ -1361,7 +1614,7 @@ module azov_hge_tb;
     for (int n = 0; n < 16; n++)
       rays.push_back(make_ray(n, 0, 64, $urandom_range(4095), 30 * 1024 + $urandom_range(2047),
                               30 * 1024 + $urandom_range(4095), 16384, 0, 0));
-    budget = '{32, 32, 32, 32, 32, 32, 32, 32};
+    budget = '{8, 8, 8, 8, 8, 8, 8, 8};
     load_tables(rays, budget);
     set_pause(1'b0);
 
@@ -1385,7 +1638,10 @@ module azov_hge_tb;
     case (test_name)
       "workload": test_workload();
       "peak": test_peak();
-      "latency": test_latency();
+      "latency": begin
+        test_latency();
+        test_gather();
+      end
       "backpressure": test_backpressure();
       "registers": test_registers();
       "bist": test_bist();

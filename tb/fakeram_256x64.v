@@ -20,8 +20,8 @@ module fakeram_256x64 (rd_out, addr_in, we_in, wd_in, clk, ce_in);
   always @(posedge clk) begin
     if (ce_in) begin
       word = mem[addr_in];
-      if (hge_tb_pkg::fault_enable && hge_tb_pkg::fault_path == path)
-        word[hge_tb_pkg::fault_bit] = hge_tb_pkg::fault_value;
+      if (hge_tb_pkg::fault_enable && (hge_tb_pkg::fault_every || hge_tb_pkg::fault_path == path))
+        word[hge_tb_pkg::fault_bit % 64] = hge_tb_pkg::fault_value;
       rd_out <= word;
       if (we_in) begin
         mem[addr_in] <= wd_in;
