@@ -188,8 +188,14 @@ The issue stage sends a sample up the spine only when every partition has an
 input FIFO entry for it and the realignment buffer has a slot. Both are counted
 with credits at the top. Each partition's 16-entry input FIFO returns one
 credit per sample that leaves it, over the return spine. A realignment slot is
-reserved at issue and freed when the sample leaves the feature port, so no
-result is ever dropped and no partition ever stalls its output.
+reserved at issue and freed when its sample moves into the two-entry output
+buffer in front of the feature port, so no result is ever dropped and no
+partition ever stalls its output.
+
+The feature port's output buffer holds two entries, the port register and one
+skid entry. The realignment buffer moves its oldest complete sample into it
+whenever the skid entry is empty, so ``feat_ready`` drives only the buffer's
+own enables.
 
 Window
 ~~~~~~
@@ -199,8 +205,9 @@ every cycle each bank grants its oldest waiting request (oldest sample, then
 lowest corner number) and reads that word. The read serves every waiting
 request in the window for the same bank and word, so samples that share cells
 share reads. A sample leaves the window, in order, when all eight of its
-requests are granted, and its eight entries are gathered into a reassembly
-slot that is freed in order as the blend takes it.
+requests are granted, and its eight entries are gathered into one of four
+reassembly slots, the one with its window slot's number, which is freed in
+order as the blend takes it.
 
 The window's timing is exact. If ``smp_valid`` is high in cycle ``t`` and no
 sample waits ahead of it, the sample is in the window in cycle ``t + 5``
@@ -321,3 +328,70 @@ register through at most one cell, and the read data is captured by a register
 on the clock edge after the read. BIST and functional selection happen in front
 of those registers. The macros have no write mask, so a write of part of a
 word is a read-modify-write.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition's outline comes from its first synthesis (run S2 in ``runs/``):
+7,379 um2 of cells and 5,618 um2 of banks at 53% starting utilization need
+24,306 um2 of core, which at 1.2:1 gives a core of 142.9 x 171.5 um inside a
+die of 145.1 x 173.7 um. Every port sits on the west edge, which faces the
+spine in the top's east column, and the west column is mirrored so its ports
+face the spine too.
+
+Each bank is 16.72 x 42 um with all its pins on its west edge on M4. The banks
+stand in pairs that face each other across a channel of 5.72 um, the west
+bank of a pair mirrored, and the channel holds the pin registers. The four
+pairs stand in two rows on the north and south edges, at the east end away
+from the spine. The input FIFO, scale and hash sit near the west port edge,
+the window to the north-west, the blend in the middle band and the gather
+between the blend and the banks. The partition routes signals up to M6 and
+has its supply pins on M6.
+
+Top
+~~~
+
+The top is a tall rectangle near 1.8:1 with four partitions on each side of a
+north-south spine, the west column mirrored. A south band of 30.24 um holds
+the port registers, the register port, the output buffer, the realignment
+buffer and the BIST controller, with every port on the south edge: the
+register port at the west end with ``clk`` at the south-west corner, then the
+ray port, the feature port and the scan ports at the east end. The eight grid
+macros stand in two facing columns of four in the south half of the spine with
+the marcher in their 12 um channel. The spine registers stand along the
+partitions' port edges. With the partition's die of 145.1 x 173.7 um the top
+is about 410 x 740 um; the figure of the placed run is in ``runs/``. The top
+routes up to M7 and ties the partitions' M6 supply pins with M7 straps.
+
+Clocking
+--------
+
+``clk`` enters at the south-west corner. Its top tree runs along the south band
+to the spine and up the spine on M7 to a balanced split that reaches the eight
+partition clock pins with equal delay. The insertion budget, pin to any
+register or macro of either level at SS with 5% OCV, is 595 ps: 340 ps from
+the top's pin to a partition's clock pin, 180 ps inside the partition (546 ps
+derated) and 49 ps of margin. The skew budget of 100 ps is 40 ps between
+registers, 35 ps of macro lead, 20 ps of OCV and 5 ps of margin.
+
+Every macro's clock pin leads the registers that drive its inputs, because the
+fakeram pins need 50 ps of hold and only one cell may sit on those nets. Hold
+binds at FF, where a buffer-made lead shrinks to about 60% of its SS value, so
+the lead is at least 20 ps at FF (30 to 35 ps at SS), and the registers at the
+macro pins are RVT.
+
+``clk_reg`` serves only the register port and is asynchronous to ``clk``. In
+shift both clocks run at 100 MHz.
+
+Power
+-----
+
+The static IR drop of 3% per rail is shared out between the levels, because
+their drops add: 1.0% inside a partition and 2.0% at the top. Both are judged
+with every macro active, 1.2 mW for each 256 x 64 bank and 1.8 mW for each
+256 x 128 grid macro, which covers BIST. At the top each partition draws the
+power of its own sign-off run, which holds its eight banks, in addition to the
+grid macros.
