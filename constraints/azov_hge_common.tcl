@@ -34,6 +34,9 @@ set core [at_mean_arrival clk]
 if {$scan_free} {
   set_input_delay {*}$core -max [expr {$clk_period / 10}] [get_ports {scan_en test_mode}]
   set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+  # Both pins change only between shift and capture, so their paths get the shift period here. Hold stays on the launch edge.
+  set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
+  set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode}]
 }
 
 # ray port
@@ -76,6 +79,12 @@ set_input_delay {*}$register -max [expr {$reg_period / 10}] [get_ports "scan_in\
 set_input_delay {*}$register -min 0 [get_ports "scan_in\[$register_chain\]"]
 set_output_delay {*}$register -max [expr {$reg_period / 10}] [get_ports "scan_out\[$register_chain\]"]
 set_output_delay {*}$register -min 0 [get_ports "scan_out\[$register_chain\]"]
+if {!$scan_enable} {
+  # Outside shift every scan input is ignored, because scan_en holds each flop and partition on its functional input. Their setup budget holds in shift only, and their hold check stays.
+  set_false_path -setup -from [get_ports scan_in*]
+  # Outside shift the scan outputs carry no functional data and the tester does not sample them. Their setup budget holds in shift only, and their hold check stays.
+  set_false_path -setup -to [get_ports scan_out*]
+}
 
 # asynchronous resets
 set_input_delay {*}$core -max 0 [get_ports rst_n]

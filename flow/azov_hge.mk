@@ -3,37 +3,64 @@
 FLOW_HOME ?= /opt/orfs/flow
 AZOV_HGE_WORK := $(CURDIR)/build/azov_hge
 AZOV_HGE_RESULTS := $(AZOV_HGE_WORK)/results/asap7/azov_hge/base
-AZOV_HGE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7_75t_*
+AZOV_HGE_STAMPS := $(AZOV_HGE_WORK)/stamps
+AZOV_HGE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4_ASAP7_75t_*
 
 # The platform sets DONT_USE_CELLS itself, so the list is given on the command line.
+# SDFH stays usable, so that repair can still size the flops after the scan swap.
 AZOV_HGE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/azov_hge/config.mk \
   WORK_HOME=$(AZOV_HGE_WORK) \
   NUM_CORES=4 \
   DONT_USE_CELLS="$(AZOV_HGE_DONT_USE)"
 
+# stage inputs
+AZOV_HGE_CONFIG := flow/azov_hge/config.mk
+AZOV_HGE_SDC := constraints/azov_hge_func.sdc constraints/azov_hge_common.tcl
+AZOV_HGE_ABSTRACT := $(wildcard build/hge_level/abstract/hge_level.lef build/hge_level/abstract/hge_level_*.lib)
+AZOV_HGE_RTL := $(filter-out rtl/hge_level.sv rtl/sram_256x64.sv rtl/lvl_%.sv,$(wildcard rtl/*.sv))
+
+# Each stage runs through scripts/stage_run, which compares the digest of its command and inputs with the
+# stage's stamp. A stage therefore reruns when an input's content changes, not when only its date does,
+# and every later stage follows because its input is the database that changed.
 .PHONY: azov_hge-synth azov_hge-floorplan azov_hge-place azov_hge-cts azov_hge-route azov_hge-finish
 azov_hge-synth:
-	$(AZOV_HGE_ORFS) synth
+	scripts/stage_run $(AZOV_HGE_STAMPS)/synth \
+	  '$(AZOV_HGE_ORFS) do-yosys-canonicalize do-yosys do-1_synth' \
+	  $(AZOV_HGE_RTL) $(AZOV_HGE_SDC) $(AZOV_HGE_CONFIG) $(AZOV_HGE_ABSTRACT)
 
-azov_hge-floorplan:
-	$(AZOV_HGE_ORFS) floorplan
+azov_hge-floorplan: azov_hge-synth
+	scripts/stage_run $(AZOV_HGE_STAMPS)/floorplan \
+	  '$(AZOV_HGE_ORFS) do-floorplan' \
+	  $(AZOV_HGE_RESULTS)/1_synth.odb $(AZOV_HGE_SDC) $(AZOV_HGE_CONFIG) $(AZOV_HGE_ABSTRACT) \
+	  flow/azov_hge/macro_place.tcl flow/azov_hge/pins.tcl flow/azov_hge/pdn.tcl flow/azov_hge/scan_swap.tcl \
+	  flow/common/macro_pins.tcl flow/common/scan.tcl
 
-azov_hge-place:
-	$(AZOV_HGE_ORFS) place
+azov_hge-place: azov_hge-floorplan
+	scripts/stage_run $(AZOV_HGE_STAMPS)/place \
+	  '$(AZOV_HGE_ORFS) do-place' \
+	  $(AZOV_HGE_RESULTS)/2_floorplan.odb $(AZOV_HGE_SDC) $(AZOV_HGE_CONFIG) \
+	  flow/azov_hge/scan_stitch.tcl flow/common/scan.tcl
 
-azov_hge-cts:
-	$(AZOV_HGE_ORFS) cts
+azov_hge-cts: azov_hge-place
+	scripts/stage_run $(AZOV_HGE_STAMPS)/cts \
+	  '$(AZOV_HGE_ORFS) do-cts' \
+	  $(AZOV_HGE_RESULTS)/3_place.odb $(AZOV_HGE_SDC) $(AZOV_HGE_CONFIG) \
+	  flow/azov_hge/pre_cts.tcl flow/azov_hge/post_cts.tcl flow/common/macro_pins.tcl
 
-azov_hge-route:
-	$(AZOV_HGE_ORFS) route
+azov_hge-route: azov_hge-cts
+	scripts/stage_run $(AZOV_HGE_STAMPS)/route \
+	  '$(AZOV_HGE_ORFS) do-route' \
+	  $(AZOV_HGE_RESULTS)/4_cts.odb $(AZOV_HGE_SDC) $(AZOV_HGE_CONFIG)
 
-azov_hge-finish:
-	$(AZOV_HGE_ORFS) finish
+azov_hge-finish: azov_hge-route
+	scripts/stage_run $(AZOV_HGE_STAMPS)/finish \
+	  '$(AZOV_HGE_ORFS) do-finish do-gds' \
+	  $(AZOV_HGE_RESULTS)/5_route.odb $(AZOV_HGE_SDC) $(AZOV_HGE_CONFIG)
 
 # floorplan and scan targets of the placed top
 .PHONY: azov_hge-check
-azov_hge-check:
+azov_hge-check: azov_hge-place
 	CHECK_DB=$(AZOV_HGE_RESULTS)/3_place.odb \
 	MAX_ROUTING_LAYER=$(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' $(CURDIR)/flow/azov_hge/config.mk) \
 	openroad -exit -no_init -threads 4 $(CURDIR)/flow/azov_hge/check_floorplan.tcl
@@ -42,6 +69,6 @@ azov_hge-check:
 azov_hge-clean:
 	rm -rf $(AZOV_HGE_WORK)
 
-# any other ORFS target, for example azov_hge-orfs-clean_floorplan
+# any other ORFS target, for example azov_hge-orfs-do-3_3_place_gp
 azov_hge-orfs-%:
 	$(AZOV_HGE_ORFS) $*

@@ -9,10 +9,13 @@ export DESIGN_NICKNAME = azov_hge
 export PLATFORM = asap7
 
 # partition views, from the partition's abstract
-HGE_LEVEL_VIEWS ?= $(HGE_ROOT)/build/hge_level/results/asap7/hge_level/base
+HGE_LEVEL_VIEWS ?= $(HGE_ROOT)/build/hge_level/abstract
 HGE_LEVEL_LEF ?= $(HGE_LEVEL_VIEWS)/hge_level.lef
 HGE_LEVEL_SLOW_LIB ?= $(HGE_LEVEL_VIEWS)/hge_level_WC.lib
 HGE_LEVEL_FAST_LIB ?= $(HGE_LEVEL_VIEWS)/hge_level_BC.lib
+ifneq ($(words $(wildcard $(HGE_LEVEL_LEF) $(HGE_LEVEL_SLOW_LIB) $(HGE_LEVEL_FAST_LIB))),3)
+$(error the partition abstract is missing in $(HGE_LEVEL_VIEWS): build hge_level-abstract first)
+endif
 
 GRID_LEF = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 GRID_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
@@ -28,9 +31,15 @@ export SYNTH_BLACKBOXES = hge_level
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export CORNER = WC
-export ASAP7_USE_VT = LVT RVT
+export ASAP7_USE_VT = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ADDITIONAL_LEFS = $(GRID_LEF) $(HGE_LEVEL_LEF)
 export ADDITIONAL_LIBS = $(GRID_LIB) $(HGE_LEVEL_SLOW_LIB)
+
+# The stock adder map builds ripple chains of FAx1, which are too slow for the marcher's accumulators.
+# Without it, Yosys maps adders to Kogge-Stone carry trees.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
 
 # timing corners for the physical steps
 export CORNERS = WC BC

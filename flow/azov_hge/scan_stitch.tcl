@@ -16,3 +16,37 @@ set domains [dict create clk $core_chains clk_reg [list [list "scan_in\[$registe
 
 # stitch by location, no chain ending on a synchronizer's first stage
 scan::stitch $domains 350 {*meta*}
+
+# Give every held net a buffer in front of its scan input when that input lies more than 10 um away.
+# Repair leaves held nets alone, so the chain wire would otherwise load the register at the bank pin.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set dbu [$block getDbUnitsPerMicron]
+set isolated 0
+foreach net [$block getNets] {
+  if {![$net isDoNotTouch]} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq ""} continue
+  lassign [$driver getLocation] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "SI"} continue
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    if {abs($load_x - $driver_x) + abs($load_y - $driver_y) <= 10 * $dbu} continue
+    set name "[$driver getName]__scan_buffer"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set branch [odb::dbNet_create $block "${name}_net"]
+    $buffer setLocation $driver_x $driver_y
+    $buffer setPlacementStatus PLACED
+    $net setDoNotTouch 0
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    $net setDoNotTouch 1
+    [$buffer findITerm Y] connect $branch
+    $iterm connect $branch
+    incr isolated
+  }
+}
+global_connect
+utl::info FLW 915 "scan: $isolated held nets reach their scan input through a buffer"
