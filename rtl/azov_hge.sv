@@ -115,6 +115,7 @@ module azov_hge (
   logic [7:0] part_credit;
   logic [7:0] part_cfg_ack;
   logic [7:0][31:0] part_cfg_rdata;
+  logic [7:0][15:0] part_cfg_entry;
   logic [7:0][hge_pkg::BANKS-1:0] part_bist_fail;
   logic [7:0] res_valid;
   logic [7:0][31:0] res_feat;
@@ -230,6 +231,14 @@ module azov_hge (
     .part_bist_check(part_bist_check)
   );
 
+  // Take the lower half of each partition's answer. A table entry or a
+  // resolution never sets the upper half, so it stays off the spine.
+  always_comb begin
+    for (int level = 0; level < hge_pkg::LEVELS; level++) begin
+      part_cfg_entry[level] = part_cfg_rdata[level][15:0];
+    end
+  end
+
   spine_ret u_spine_ret (
     .clk(clk),
     .rst(core_rst),
@@ -237,7 +246,7 @@ module azov_hge (
     .res_feat_in(part_res_feat),
     .credit_in(part_credit),
     .cfg_ack_in(part_cfg_ack),
-    .cfg_rdata_in(part_cfg_rdata),
+    .cfg_rdata_in(part_cfg_entry),
     .bist_fail_in(part_bist_fail),
     .res_valid(res_valid),
     .res_feat(res_feat),

@@ -7,7 +7,7 @@ module spine_ret (
   input  logic [7:0][31:0] res_feat_in,
   input  logic [7:0] credit_in,
   input  logic [7:0] cfg_ack_in,
-  input  logic [7:0][31:0] cfg_rdata_in,
+  input  logic [7:0][15:0] cfg_rdata_in,
   input  logic [7:0][7:0] bist_fail_in,
   output logic [7:0] res_valid,
   output logic [7:0][31:0] res_feat,
@@ -21,9 +21,9 @@ module spine_ret (
   logic [7:0][31:0] stage_res_feat;
   logic [7:0] stage_credit;
   logic [7:0] stage_cfg_ack;
-  logic [7:0][31:0] stage_cfg_rdata;
+  logic [7:0][15:0] stage_cfg_rdata;
   logic [7:0][7:0] stage_bist_fail;
-  logic [31:0] cfg_rdata_any;
+  logic [15:0] cfg_rdata_any;
 
   // First stage, one per partition
   always_ff @(posedge clk) begin
@@ -48,7 +48,7 @@ module spine_ret (
   always_comb begin
     cfg_rdata_any = '0;
     for (int level = 0; level < hge_pkg::LEVELS; level++) begin
-      cfg_rdata_any = cfg_rdata_any | (stage_cfg_rdata[level] & {32{stage_cfg_ack[level]}});
+      cfg_rdata_any = cfg_rdata_any | (stage_cfg_rdata[level] & {16{stage_cfg_ack[level]}});
     end
   end
 
@@ -67,7 +67,7 @@ module spine_ret (
 
   always_ff @(posedge clk) begin
     res_feat <= stage_res_feat;
-    cfg_rdata <= cfg_rdata_any;
+    cfg_rdata <= {16'd0, cfg_rdata_any};
     bist_fail <= stage_bist_fail;
   end
 
