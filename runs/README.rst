@@ -109,3 +109,13 @@ estimates. Placement figures use placement parasitics and ideal clocks.
      - not routed
      - 14,500 with banks
      - ``hge_level_cts.rst``
+   * - T7
+     - ``azov_hge``
+     - detailed placement
+     - +68.2
+     - 0
+     - -9.5
+     - not routed
+     - 
+     - 8,232
+     - ``azov_hge_place.rst``
