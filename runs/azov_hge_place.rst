@@ -49,6 +49,13 @@ hold by 47 ps before the clock tree. Cells and macros fill 73.2% of the core,
 because the partitions set the outline, while the top's own cells fill 8.7% of
 the area left between the macros.
 
+The top's floorplan and scan check (``make azov_hge-check``) passes its eight
+items on T6 and T7: utilization, keep-outs, pins on the south edge in the
+planned order, the west column mirrored, grid-bank orientation, chains and the
+M7 limit. It was seen to fail, with five failures, on a copy with one west
+partition turned to R0, ``clk`` moved to the north edge and a routing limit of
+M8.
+
 Open after T7
 -------------
 
