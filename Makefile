@@ -31,23 +31,33 @@ bench:
 ci:
 	scripts/ci
 
-# CI's short names for the placed partition and the synthesized top
+# CI's short names for the placed partition and the synthesized top; the top
+# reads the partition's abstract, so run hge_level-abstract first
 .PHONY: level-place level-check top-synth
 level-place: hge_level-place
 level-check: hge_level-check
 top-synth: azov_hge-synth
 
-# both levels to GDS, then the sign-off command on each
-signoff: hge_level-final hge_level-abstract azov_hge-finish
+# both levels to GDS, then the sign-off command on each. Each step is a make of
+# its own, because the abstract and the top's outline are read from the
+# partition's databases when make parses the flow files.
+signoff:
+	$(MAKE) hge_level-final
+	$(MAKE) hge_level-abstract
+	$(MAKE) azov_hge-finish
 	signoff lock
 	signoff run signoff/hge_level.toml -j 8
 	signoff run signoff/azov_hge.toml -j 8
 
 # hand-off views of both levels
-views: hge_level-final hge_level-abstract azov_hge-finish
+views:
+	$(MAKE) hge_level-final
+	$(MAKE) hge_level-abstract
+	$(MAKE) azov_hge-finish
 	mkdir -p build/views
 	cp $(LEVEL_RESULTS)/6_final.gds $(LEVEL_RESULTS)/6_final.v $(LEVEL_RESULTS)/6_final.sdc build/views/
 	cp build/hge_level/abstract/* build/views/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc build/views/
 
 clean:
 	rm -rf build/*
