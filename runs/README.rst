@@ -119,3 +119,53 @@ estimates. Placement figures use placement parasitics and ideal clocks.
      - 
      - 8,232
      - ``azov_hge_place.rst``
+   * - P3
+     - ``hge_level``
+     - detailed placement
+     - +2.0
+     - 0
+     - 
+     - not routed
+     - 
+     - 
+     - ``first_pass.rst``
+   * - C9
+     - ``hge_level``
+     - clock tree
+     - -3.3
+     - 
+     - -14.0
+     - 
+     - 
+     - 
+     - ``first_pass.rst``
+   * - TC5
+     - ``azov_hge``
+     - clock tree
+     - -1,295
+     - 
+     - -497
+     - 
+     - 
+     - 
+     - ``first_pass.rst``
+   * - TC7
+     - ``azov_hge``
+     - clock tree
+     - -1,110
+     - 
+     - -296
+     - 
+     - 
+     - 
+     - ``first_pass.rst``
+   * - R1
+     - ``hge_level``
+     - GDS
+     - -40.0
+     - -346
+     - -30.2 (SS), -28.1 (FF)
+     - 0
+     - 0 (signoff drc)
+     - 14,427 with banks
+     - ``first_pass.rst``
