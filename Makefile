@@ -88,7 +88,7 @@ views:
 	  for view in gds v spef; do cp $$results/6_final.$$view $(VIEWS)/$$level.$$view || exit 1; done; \
 	  cp constraints/$${level}_*.sdc constraints/$${level}_common.tcl $(VIEWS)/ || exit 1; \
 	done
-	cp build/hge_level/abstract/hge_level.lef build/hge_level/abstract/hge_level_*.lib $(VIEWS)/
+	cp build/hge_level/abstract/hge_level.lef build/hge_level/abstract/hge_level_*.lib build/hge_level/abstract/hge_level_*.clock $(VIEWS)/
 
 clean:
 	rm -rf build/*

@@ -17,7 +17,7 @@ AZOV_HGE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 # stage inputs
 AZOV_HGE_CONFIG := flow/azov_hge/config.mk
 AZOV_HGE_SDC := constraints/azov_hge_func.sdc constraints/azov_hge_common.tcl
-AZOV_HGE_ABSTRACT := $(wildcard build/hge_level/abstract/hge_level.lef build/hge_level/abstract/hge_level_*.lib)
+AZOV_HGE_ABSTRACT := $(wildcard build/hge_level/abstract/hge_level.lef build/hge_level/abstract/hge_level_*.lib build/hge_level/abstract/hge_level_*.clock)
 AZOV_HGE_RTL := $(filter-out rtl/hge_level.sv rtl/sram_256x64.sv rtl/lvl_%.sv,$(wildcard rtl/*.sv))
 
 # Each stage runs through scripts/stage_run, which compares the digest of its command and inputs with the
@@ -47,7 +47,7 @@ azov_hge-cts: azov_hge-place
 	scripts/stage_run $(AZOV_HGE_STAMPS)/cts \
 	  '$(AZOV_HGE_ORFS) do-cts' \
 	  $(AZOV_HGE_RESULTS)/3_place.odb $(AZOV_HGE_SDC) $(AZOV_HGE_CONFIG) $(AZOV_HGE_ABSTRACT) \
-	  flow/azov_hge/pre_cts.tcl flow/azov_hge/post_cts.tcl flow/common/macro_pins.tcl
+	  flow/azov_hge/pre_cts.tcl flow/azov_hge/post_cts.tcl flow/azov_hge/clock_trunk.tcl flow/common/macro_pins.tcl
 
 azov_hge-route: azov_hge-cts
 	scripts/stage_run $(AZOV_HGE_STAMPS)/route \

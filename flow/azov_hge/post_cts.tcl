@@ -1,7 +1,16 @@
 # Azov-HGE top grid bank clocks and timing repair
 
-global grid_clock_nets
+global grid_clock_nets partition_clock_pins
 source $::env(COMMON_FLOW)/macro_pins.tcl
+source $::env(TOP_FLOW)/clock_trunk.tcl
+
+# the trunk to the partitions, and the register tree balanced against the partitions' registers
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+set centre_net [clock_trunk::build $partition_clock_pins]
+set tree_root [clock_trunk::tree_root [[ord::get_db_block] findInst clktrunk_1]]
+clock_trunk::balance $tree_root $centre_net $partition_clock_pins [clock_trunk::partition_insertion] 40
 
 # Hang each grid bank one buffer ahead of the leaf that clocks most of its collar registers.
 # That lead is the hold margin of the bank pins, whose nets take no hold buffer.
@@ -26,15 +35,27 @@ foreach entry $grid_clock_nets {
 }
 
 # budgets against the built tree
-set ::clock_tree_built 1
+global_connect
 source $::env(TOP_SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # repair and legalize
-# No timing repair on this tree. The tree builder delays the top's registers to the partitions' latest
-# internal clock, and the partitions' registers spread over 360 ps, so setup repair stalled near -0.9 ns
-# and hold repair met 18,093 endpoints at up to -497 ps. Both need the clock structure mended first.
+# With the registers balanced against the partitions, the misses left are paths, not the tree. Repair
+# stops on a held net whenever a move would reconnect it (ODB-0373), so the collar nets are released for
+# setup repair; any buffer that repair puts between a collar register and its bank pin is removed again
+# and the nets are held once more. Setup repair is bounded in passes, because a miss that the tree still
+# causes would keep it running for hours; hold repair may use the HB delay cells, which the platform bars.
+report_worst_slack -max
+report_worst_slack -min
+set collar [macro_pins::collar fakeram_256x128]
+macro_pins::release $collar
+repair_timing_helper -setup -max_passes 4
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+repair_timing_helper -hold -max_buffer_percent 10
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+macro_pins::strip fakeram_256x128
+macro_pins::protect [macro_pins::collar fakeram_256x128]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

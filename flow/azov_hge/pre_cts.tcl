@@ -14,3 +14,16 @@ utl::info FLW 940 "[llength $grid_clock_nets] grid bank clock pins taken off the
 
 # estimate clock wires on M5
 set_wire_rc -clock -layer M5
+
+# The partition clock pins leave the net too: the tree builder would count each partition's internal
+# insertion and delay every top register to the latest partition register. post_cts.tcl drives them from
+# the trunk in clock_trunk.tcl.
+global partition_clock_pins
+set partition_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "hge_level"} continue
+  set clock [$inst findITerm clk]
+  lappend partition_clock_pins [list $inst [$clock getNet]]
+  $clock disconnect
+}
+utl::info FLW 942 "[llength $partition_clock_pins] partition clock pins taken off the tree"

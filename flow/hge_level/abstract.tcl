@@ -29,6 +29,13 @@ if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
     estimate_parasitics -placement
 }
 
+# The mean clock arrival at the partition's registers, against which the top balances its own registers.
+set register_mean [mean_clock_arrival clk]
+set file [open $out_dir/hge_level_$corner.clock w]
+puts $file [format "register_mean_latency_ps %.1f" $register_mean]
+close $file
+puts [format "abstract: registers' mean clock arrival %.1f ps" $register_mean]
+
 # The top adds its own latency up to the partition pin, so none is counted here.
 set_clock_latency -source 0 [all_clocks]
 
