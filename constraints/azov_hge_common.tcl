@@ -37,6 +37,9 @@ if {$scan_free} {
   # Both pins change only between shift and capture, so their paths get the shift period here. Hold stays on the launch edge.
   set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
   set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode}]
+  # Into the register clock's domain the crossing's maximum delay would judge them from the core registers'
+  # mean arrival. Both pins are static in every mode, which the sign-off modes state by case analysis.
+  set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks clk_reg]
 }
 
 # ray port
@@ -87,12 +90,17 @@ if {!$scan_enable} {
 }
 
 # asynchronous resets
-set_input_delay {*}$core -max 0 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_input_delay {*}$register -max 0 [get_ports rst_reg_n]
-set_input_delay {*}$register -min 0 [get_ports rst_reg_n]
+# A reset is bounded from its pin by the maximum delay below, which ignores clock latency at the capture
+# end. Its input delay therefore counts from the clock's edge rather than from the registers' mean arrival,
+# which would charge the tree's insertion to the reset path a second time.
+set_input_delay -clock clk -max 0 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+set_input_delay -clock clk_reg -max 0 [get_ports rst_reg_n]
+set_input_delay -clock clk_reg -min 0 [get_ports rst_reg_n]
 # Each reset enters through a two-flop synchronizer, so its path is bounded to one core period instead of a cycle of its clock.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}] $clk_period
+# The synchronizer takes a reset edge in any phase of its clock, so the reset pins have no hold check.
+set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
 
 # register port crossing
 # The held address, data and request settle within one core period, before the synchronized request is seen.

@@ -8,6 +8,11 @@ source $::env(TOP_FLOW)/clock_trunk.tcl
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
+
+# pull late clock gates up the tree, as in the partition
+source $::env(HGE_ROOT)/flow/hge_level/clock_gates.tcl
+clock_gates::hoist WC 25.0 8
+
 set centre_net [clock_trunk::build $partition_clock_pins]
 set tree_root [clock_trunk::tree_root [[ord::get_db_block] findInst clktrunk_1]]
 clock_trunk::balance $tree_root $centre_net $partition_clock_pins [clock_trunk::partition_insertion] 40
