@@ -14,6 +14,9 @@ AZOV_HGE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
   NUM_CORES=4 \
   DONT_USE_CELLS="$(AZOV_HGE_DONT_USE)"
 
+# Routing and the final stage run on eight threads, pinned so that a rerun repeats exactly.
+AZOV_HGE_ROUTE_ORFS = $(AZOV_HGE_ORFS) NUM_CORES=8
+
 # stage inputs
 AZOV_HGE_CONFIG := flow/azov_hge/config.mk
 AZOV_HGE_SDC := constraints/azov_hge_func.sdc constraints/azov_hge_common.tcl
@@ -51,12 +54,12 @@ azov_hge-cts: azov_hge-place
 
 azov_hge-route: azov_hge-cts
 	scripts/stage_run $(AZOV_HGE_STAMPS)/route \
-	  '$(AZOV_HGE_ORFS) do-route' \
+	  '$(AZOV_HGE_ROUTE_ORFS) do-route' \
 	  $(AZOV_HGE_RESULTS)/4_cts.odb $(AZOV_HGE_SDC) $(AZOV_HGE_CONFIG) $(AZOV_HGE_ABSTRACT)
 
 azov_hge-finish: azov_hge-route
 	scripts/stage_run $(AZOV_HGE_STAMPS)/finish \
-	  '$(AZOV_HGE_ORFS) do-finish do-gds' \
+	  '$(AZOV_HGE_ROUTE_ORFS) do-finish do-gds' \
 	  $(AZOV_HGE_RESULTS)/5_route.odb $(AZOV_HGE_SDC) $(AZOV_HGE_CONFIG) $(AZOV_HGE_ABSTRACT)
 
 # floorplan and scan targets of the placed top
