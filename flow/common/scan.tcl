@@ -186,3 +186,52 @@ proc scan::connect_chain {order scan_in scan_out} {
     $out_term connect $net
     $net setDoNotTouch $held
 }
+
+# A buffer at every scan port. The flow buffers the ports before the chains exist, and stitching connects
+# the chain ends and the partitions' chain pins to the ports directly. Each port gets its own buffer,
+# placed at the port, so that the port sees one cell and the chain wire is driven from the edge.
+proc scan::port_buffer {block master bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} { return 0 }
+  set others [$net getITerms]
+  if {[llength $others] == 1 && [llength [$net getBTerms]] == 1} {
+    set inst [[lindex $others 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} { return 0 }
+  }
+  set name "[$bterm getName]_port_buffer"
+  set name [string map {[ _ ] _} $name]
+  set buffer [odb::dbInst_create $block $master $name]
+  set inner [odb::dbNet_create $block "${name}_net"]
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  if {[$bterm getIoType] eq "INPUT"} {
+    # the port drives the buffer, and the buffer every former load
+    foreach iterm $others {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    # the former driver drives the buffer's input, and the buffer the port alone
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  return 1
+}
+
+# Give every scan_in, scan_out and scan_en port its buffer; returns the number added.
+proc scan::port_buffers {master} {
+  set block [ord::get_db_block]
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_(in|out|en)} [$bterm getName]]} continue
+    incr buffered [scan::port_buffer $block $master $bterm]
+  }
+  global_connect
+  utl::info FLW 916 "scan: $buffered scan ports given a buffer"
+  return $buffered
+}

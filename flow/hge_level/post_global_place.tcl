@@ -20,3 +20,6 @@ log_cmd estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# a buffer at every scan port, which stitching and the enable's buffer tree leave driven directly
+scan::port_buffers [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
