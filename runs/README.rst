@@ -169,3 +169,33 @@ estimates. Placement figures use placement parasitics and ideal clocks.
      - 0 (signoff drc)
      - 14,427 with banks
      - ``first_pass.rst``
+   * - R2
+     - ``hge_level``
+     - GDS, sign-off run
+     - -40.0
+     - -346
+     - -30.2 (SS), -28.1 (FF)
+     - 0
+     - 0 (signoff drc)
+     - 14,427 with banks
+     - ``first_pass.rst``
+   * - TC8
+     - ``azov_hge``
+     - clock tree trials
+     - -135.6 before repair
+     - 
+     - -181.6 before repair
+     - 
+     - 
+     - 
+     - ``first_pass.rst``
+   * - TR6
+     - ``azov_hge``
+     - detailed routing
+     - -68.2 (tree)
+     - 
+     - -153.0 (tree)
+     - 0
+     - not routed
+     - 222,029 with partitions
+     - ``first_pass.rst``

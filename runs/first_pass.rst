@@ -292,6 +292,31 @@ tree (up to 1,117 ps at SS) capturing partition outputs, and scan inputs
 between neighbours on different branches; hold repair reached its buffer
 limit (6,072 buffers, RSZ-0060), and now stops there without ending the stage.
 
-TOP_RUN_SECTION
+Top on the tree view, routed (TR6)
+----------------------------------
+
+TR6 builds the top from synthesis with the flow of commit ``7b46bc9``
+(the tree stage with that of ``f700126``, routing on eight threads with that
+of ``8ad3f9f``) on a copy of
+the partition's views written from R2's tree database (``4_cts``), so that the
+top could start while the partition was routed; the sign-off command reads
+the views written from R2's final database. The tree stage gave:
+
+============================================== ==================
+Figure (SS, placement parasitics)              TR6
+============================================== ==================
+clock gates hoisted                            12
+partition clock pins                           611.3 to 612.5 ps
+top registers, mean (target)                   911.7 (907.6) ps
+setup WNS before repair / after                -130.2 / -68.2 ps
+hold WNS before repair / after                 -205.4 / -153.0 ps
+setup endpoints repaired                       360
+hold endpoints short of the margin             12,781
+hold buffers (stopped at the 15% limit)        9,109
+============================================== ==================
+
+Global route ended without overflow (M2 10.8%, M3 26.9%, M4 7.7%, M5 17.8%,
+M6 7.8%, M7 4.3% of capacity; 1,298,130 um of wire on 54,988 nets).
+TR6_ROUTE
 
 Not done in this pass: RTL freeze is declared below.
