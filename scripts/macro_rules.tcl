@@ -39,7 +39,8 @@ proc master_of {inst} { return [[$inst getMaster] getName] }
 proc is_flop {inst} { return [regexp {^(DFF|SDF|DFH)} [master_of $inst]] }
 proc is_rising_flop {inst} { return [regexp {^(DFFH|SDFH|DFH|DFFASRH)} [master_of $inst]] }
 proc is_tie {inst} { return [string match TIE* [master_of $inst]] }
-proc is_buffer {inst} { return [string match BUF* [master_of $inst]] }
+# Buffers and the HB delay cells that hold repair puts on test port nets
+proc is_buffer {inst} { return [regexp {^(BUF|HB[0-9])} [master_of $inst]] }
 proc is_physical {master} {
     return [expr {[string match CORE_SPACER* [$master getType]] || [string match CORE_WELLTAP* [$master getType]]
                   || [string match ENDCAP* [$master getType]]
