@@ -317,6 +317,30 @@ hold buffers (stopped at the 15% limit)        9,109
 
 Global route ended without overflow (M2 10.8%, M3 26.9%, M4 7.7%, M5 17.8%,
 M6 7.8%, M7 4.3% of capacity; 1,298,130 um of wire on 54,988 nets).
-TR6_ROUTE
+Detailed routing on eight threads took 52 minutes for its first iteration
+and ended it with 21,890 violations, most of them on M2 and M3 (end-of-line
+keep-outs 4,185 on M2, shorts 1,758 on M2 and 1,016 on M3, spacing 1,854 on
+M3), with 30.7 GB at its peak. The second iteration was under way when this
+pass was recorded, and the session's time did not allow the top's route, GDS
+and sign-off run to finish; the run is repeated in the next pass. The
+partition's R2 took five iterations from a first count of 32,448.
 
-Not done in this pass: RTL freeze is declared below.
+The top's own checks on TR6's tree database: utilization 72.8% at the
+floorplan and 73.6% after the tree (partitions and grid macros counted as
+macros), SLVT 13.2% of the top's logic cells, and the one-cell rule on all
+1,104 grid bank pins, once the check followed hold repair's delay cells back
+to ``scan_en`` (it had failed the eight chip enables on them; the
+partition's bank address case still fails it). Read capture held on all
+1,024 grid read bits.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``b8444e8``, unchanged since ``723bcd8``: the
+runs above called for no RTL change. At the 53% starting utilization and the
+aspect ratios the partition's die is 145.109 x 173.699 um and the top's
+411.426 x 740.61 um.
+
+Not done in this pass: the top's detailed route, GDS and sign-off run, and
+with them flat timing, the clock insertion and skew check across both levels,
+macro hold at FF and the top's scan shift simulation.
