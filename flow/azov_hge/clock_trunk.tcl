@@ -10,7 +10,7 @@
 # partitions' pin arrival plus the partition's mean internal insertion, so that top and partition
 # registers are clocked together.
 
-# The sign-off command's SDC helpers give the clock arrivals; the flow's stage SDC does not source them.
+# The sign-off command's SDC procedures give the clock arrivals; the flow's stage SDC does not source them.
 if {[info commands ::clock_arrival::edges] eq ""} { source /opt/signoff/sdc.tcl }
 
 namespace eval clock_trunk {
