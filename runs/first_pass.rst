@@ -333,6 +333,16 @@ to ``scan_en`` (it had failed the eight chip enables on them; the
 partition's bank address case still fails it). Read capture held on all
 1,024 grid read bits.
 
+ECO trial on R2
+---------------
+
+A trial session read R2's routed database with its parasitics at both
+corners and ran setup repair directly (no fill removed, no incremental global
+route started). It found 57 setup endpoints at -40.0 ps (-359.2 ps TNS with
+the SPEF read per corner) and then crashed (exit code 139) inside repair. The
+scripted ECO stage, with fill removed and an incremental global route around
+the edits, is left for the next pass.
+
 RTL freeze
 ----------
 
