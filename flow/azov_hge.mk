@@ -14,8 +14,9 @@ AZOV_HGE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
   NUM_CORES=4 \
   DONT_USE_CELLS="$(AZOV_HGE_DONT_USE)"
 
-# Routing and the final stage run on eight threads, pinned so that a rerun repeats exactly.
-AZOV_HGE_ROUTE_ORFS = $(AZOV_HGE_ORFS) NUM_CORES=8
+# Routing and the final stage run on twelve threads, pinned so that a rerun repeats exactly; the top's
+# detailed route runs alone, since it takes over 30 GB.
+AZOV_HGE_ROUTE_ORFS = $(AZOV_HGE_ORFS) NUM_CORES=12
 
 # stage inputs
 AZOV_HGE_CONFIG := flow/azov_hge/config.mk

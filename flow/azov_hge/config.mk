@@ -75,9 +75,19 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {80 20}
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
+# Of the top's 13,203 registers about 10,000 sit behind 240 clock gates, which the tree builder treats as
+# sinks of their own; on the first top tree the gated branches reached their registers up to 300 ps before
+# the ungated ones (TR6). Level balancing keeps the number of tree levels alike on both kinds of branch.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+# At the fast corner a scan chain's QN-to-SI hop has less than 15 ps over the hold check, so a 15 ps margin
+# put a delay cell on nearly every chain link (9,109 hold cells on TR6, stopped at the buffer limit).
+export HOLD_SLACK_MARGIN = 10
 
 # routing
 # Repair after global routing is left out while the clock structure is mended, since setup and hold misses
 # near a nanosecond and half a nanosecond would keep it running for hours.
 export SKIP_INCREMENTAL_REPAIR = 1
+# The first top detailed route took 52 minutes an iteration on eight threads (TR6). The router stops after
+# ten iterations, so that a route that has not converged still yields a database whose remaining
+# violations the sign-off run reports.
+export DETAILED_ROUTE_END_ITERATION = 10
