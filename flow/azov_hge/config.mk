@@ -34,6 +34,8 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ADDITIONAL_LEFS = $(GRID_LEF) $(HGE_LEVEL_LEF)
+# the partition's layout, merged into the top's GDS
+export ADDITIONAL_GDS = $(HGE_ROOT)/build/hge_level/results/asap7/hge_level/base/6_final.gds
 export ADDITIONAL_LIBS = $(GRID_LIB) $(HGE_LEVEL_SLOW_LIB)
 
 # The stock adder map builds ripple chains of FAx1, which are too slow for the marcher's accumulators.
@@ -75,10 +77,10 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {80 20}
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
-# Of the top's 13,203 registers about 10,000 sit behind 240 clock gates, which the tree builder treats as
-# sinks of their own; on the first top tree the gated branches reached their registers up to 300 ps before
-# the ungated ones (TR6). Level balancing keeps the number of tree levels alike on both kinds of branch.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+# The tree builder's stock arguments. On the first top tree the branches behind the 240 clock gates reached
+# their registers up to 300 ps before some ungated leaves (TR6); the builder's level balancing is obsolete in
+# this OpenROAD (CTS-0132), so the arguments stay the stock ones and the spread is left for the next pass.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
 # At the fast corner a scan chain's QN-to-SI hop has less than 15 ps over the hold check, so a 15 ps margin
 # put a delay cell on nearly every chain link (9,109 hold cells on TR6, stopped at the buffer limit).
 export HOLD_SLACK_MARGIN = 10
