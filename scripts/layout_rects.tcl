@@ -9,16 +9,17 @@ set die [$block getDieArea]
 puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match TAPCELL* [$master getName]]} {
+  if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
     continue
   }
-  set name [$inst getName]
+  # an escaped slash belongs to a flat name, such as a tree buffer named after its net
+  set parts [split [string map {"\\/" "|"} [$inst getName]] /]
   if {[$master isBlock]} {
     set group macro
-  } elseif {[llength [split $name /]] == 1} {
+  } elseif {[llength $parts] == 1} {
     set group glue
   } else {
-    set group [lindex [split $name /] 0]
+    set group [lindex $parts 0]
     regsub -all {\\?\[[0-9]+\\?\]} $group {} group
   }
   set box [$inst getBBox]

@@ -18,7 +18,9 @@ set tree_root [clock_trunk::tree_root [[ord::get_db_block] findInst clktrunk_1]]
 clock_trunk::balance $tree_root $centre_net $partition_clock_pins [clock_trunk::partition_insertion] 40
 
 # Hang each grid bank one buffer ahead of the leaf that clocks most of its collar registers.
-# That lead is the hold margin of the bank pins, whose nets take no hold buffer.
+# That lead is the hold margin of the bank pins, whose nets take no hold buffer. A register behind a
+# clock gate counts at the gate's clock pin, since the bank's clock is never gated: on TR7, which took
+# the registers' own leaves, the banks hung behind their write-data gates and failed BIST.
 set collar [macro_pins::collar fakeram_256x128]
 set block [ord::get_db_block]
 foreach entry $grid_clock_nets {
@@ -27,7 +29,7 @@ foreach entry $grid_clock_nets {
   set leaves [dict create]
   foreach name [dict get $collar registers] {
     if {[string first $prefix $name] != 0} continue
-    dict incr leaves [[[[$block findInst $name] findITerm CLK] getNet] getName]
+    dict incr leaves [[[macro_pins::tree_sink [$block findInst $name]] getNet] getName]
   }
   set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
   set net $root

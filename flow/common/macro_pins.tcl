@@ -9,6 +9,21 @@ proc macro_pins::driver {net} {
     return ""
 }
 
+# The pin at which a register joins the main tree: its own clock pin, or the clock pin of the gate above it.
+proc macro_pins::tree_sink {inst} {
+    set sink [$inst findITerm CLK]
+    set net [$sink getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [macro_pins::driver $net]
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} { return [$driver findITerm CLK] }
+        if {![string match BUF* $master]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    return $sink
+}
+
 # The first cell behind a net that is not a buffer; empty for a port.
 proc macro_pins::source {net} {
     for {set depth 0} {$depth < 256} {incr depth} {

@@ -13,21 +13,6 @@ log_cmd estimate_parasitics -placement
 source $::env(HGE_ROOT)/flow/hge_level/clock_gates.tcl
 clock_gates::hoist WC 25.0 8
 
-# The pin at which a register joins the main tree: its own clock pin, or the clock pin of the gate above it.
-proc tree_sink {inst} {
-    set sink [$inst findITerm CLK]
-    set net [$sink getNet]
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set driver [macro_pins::driver $net]
-        if {$driver eq ""} break
-        set master [[$driver getMaster] getName]
-        if {[string match ICG* $master]} { return [$driver findITerm CLK] }
-        if {![string match BUF* $master]} break
-        set net [[$driver findITerm A] getNet]
-    }
-    return $sink
-}
-
 # The early or late rising clock arrival in ps at a pin, at one corner.
 proc clock_arrival {pin corner side} {
     sta::worst_slack_cmd max
@@ -79,7 +64,7 @@ foreach entry $bank_clock_nets {
     set sinks_of [dict create]
     set registers_of [dict create]
     foreach name $registers {
-        set sink [tree_sink [$block findInst $name]]
+        set sink [macro_pins::tree_sink [$block findInst $name]]
         set net [[$sink getNet] getName]
         # registers behind one clock gate share its clock pin
         if {![dict exists $sinks_of $net] || [lsearch -exact [dict get $sinks_of $net] $sink] < 0} {
