@@ -199,3 +199,13 @@ estimates. Placement figures use placement parasitics and ideal clocks.
      - not routed
      - 222,029 with partitions
      - ``first_pass.rst``
+   * - TR7
+     - ``azov_hge``
+     - GDS, sign-off run
+     - -81.9
+     - -1,305 (flow report)
+     - -73.5 (SS), -113.7 (FF)
+     - 0
+     - 0 after seven router iterations
+     - 222,907 with partitions
+     - ``first_pass.rst``

@@ -333,6 +333,161 @@ to ``scan_en`` (it had failed the eight chip enables on them; the
 partition's bank address case still fails it). Read capture held on all
 1,024 grid read bits.
 
+Top on the routed partition's views (TR7)
+-----------------------------------------
+
+TR7 builds the top from synthesis with the flow of commit ``3230db0`` on the
+views written from R2's final database, one corner a session, from an SDC
+without a driving cell on the clock. Against TR6 it sets the hold margin to
+10 ps (from 15), stops the router after ten iterations, and routes on twelve
+threads. The tree builder's level balancing, tried with it, is obsolete in
+this OpenROAD (CTS-0132) and had no effect. The GDS merge needed the
+partition's layout named in the top's configuration (commit ``3cd088f``);
+the merge alone was rerun.
+
+============================================== ==================
+Figure (SS, placement parasitics)              TR7
+============================================== ==================
+clock gates hoisted                            20
+partition clock pins                           604.6 to 605.7 ps
+partition clock tree paths (view)              170.2 to 440.7 ps
+top registers, mean (target)                   898.6 (896.8) ps
+setup WNS before repair / after                -140.9 / -82.1 ps
+hold WNS before repair / after                 -229.3 / -114.8 ps
+hold endpoints short of the margin             10,239
+hold buffers (stopped at the 15% limit)        9,111
+repair buffers removed at grid bank pins       920
+============================================== ==================
+
+The lower margin did not lower the hold buffer count: repair again stopped
+at its limit. The worst hold and setup paths both come from the register
+tree, not the margin. Six leaf nets of the tree builder's register tree
+(``clk_regs``) were long enough that its clock-net repair put two or three
+wire buffers ahead of their leaf buffers (RSZ-0047, 18 buffers), so the
+registers there arrive 150 to 250 ps after those behind the clock gates; a
+scan hop from a gated ``u_realign`` register into grid bank 4's
+``expect_q[1]`` misses hold by 115 ps at FF. The worst setup path is the
+clock-gating check of ``u_feat_out``'s skid gate, whose enable comes from the
+``feat_ready`` port: the gate's clock pin is 340 ps earlier than the
+registers that the port budget counts from.
+
+Global route ended without overflow (M2 10.5%, M3 25.6%, M4 7.6%, M5 17.9%,
+M6 7.7%, M7 5.9%; 1,264,200 um on 55,051 nets). Detailed routing on twelve
+threads converged in seven iterations, 2 h 34 min in all, with 38.1 GB at
+its peak:
+
+================ ======= ====== ====== ==== === === ===
+Iteration        0       1      2      3    4   5   6
+================ ======= ====== ====== ==== === === ===
+violations       21,709  3,068  2,198  30   4   4   0
+minutes          40      53     38     19   3   0   2
+================ ======= ====== ====== ==== === === ===
+
+Each of the first three iterations spent about a third of its time on one
+stretch of the die (from 80% to 90% of the work), which is consistent with
+the crowded channel between the two columns of grid banks in the layout
+picture. The routed top has 1,141,295 um of wire and 628,903 vias; design area
+222,907 um2 (74% utilization). The flow's final report reads setup WNS
+-81.9 ps (TNS -1,304.8 ps) and hold -114.7 ps.
+
+A fault in the flow's grid bank hook: the tree stage hangs each grid bank one
+buffer ahead of the leaf that clocks most of its collar registers, and took
+the registers' own leaves. The 128 write-data registers sit behind the write
+gate, so every bank was clocked from its own write-data gate's tree: the
+banks see a clock edge only on write cycles. The sign-off run's equivalence
+check names the eight bank clock pins, and BIST reports failures in the
+netlist simulation (see below). The hook now counts a gated register at its
+gate's clock pin (commit ``d953dc4``); a session on TR7's tree database
+showed the corrected rule picks an ungated leaf of the tree for all eight
+banks (128 of 138 collar registers share it). TR7's database keeps the
+fault; the next top run takes the corrected hook from the tree stage on.
+
+TR7 sign-off runs and own checks
+--------------------------------
+
+The first full ``signoff run`` on TR7 (eight jobs) was stopped by the
+kernel's out-of-memory killer 20 minutes in, while the flat timing sessions
+and the top's scan simulation ran beside it. The second, alone but for the
+flat timing, reported every check but the remaining ones below before it
+reached DRC; at 34 of 630 windows in 13 minutes the top's DRC would have
+needed about four hours, past the session's end, so that run was stopped
+there and the checks after DRC ran on their own (``--only``, a folder of their
+own). DRC of the top's GDS has not run; the partition's GDS inside it passed
+DRC in R2.
+
+============ ====== ==========================================================
+Check        Result Figure (TR7)
+============ ====== ==========================================================
+lock, size,  PASS
+design,
+placement,
+structure,
+crossings,
+grid, bench,
+coverage,
+parasitics,
+macros,
+corners,
+exceptions,
+constrained,
+clocks, sdc,
+lvs
+equiv        FAIL   8 of 2,312 macro inputs differ: the grid bank clock pins
+rtl          FAIL   the same 8 pins against the RTL
+gatesim      FAIL   all nine bench tests on the final netlist: BIST reports
+                    failing banks (status 0x39 at ``bist_done``); the nine on
+                    the synthesized netlist pass
+power, ir    ERROR  the workload that gives the activity fails on the final
+                    netlist, for the same cause
+slack        FAIL   setup -81.9 ps at SS (36 of 28,547 endpoints) in func and
+                    bist; hold -73.5 ps (SS, 141), -97.6 ps (TT, 473),
+                    -113.7 ps (FF, 1,254) in every mode
+electrical   FAIL   slew over 0.32 ns on 564 pins at SS (worst 0.734 ns),
+                    162 at TT, 143 at FF
+drc          not    stopped, see above
+             run
+============ ====== ==========================================================
+
+The slew misses sit on long repair and wire-buffer nets (worst at
+``place17938``) and on grid bank 7's collar; the flow skips repair after
+global routing (``SKIP_INCREMENTAL_REPAIR``), so nothing mended them after
+the tree stage.
+
+The project's own scripts on TR7, with R2's routed partition:
+
+- ``scripts/macro_rules.tcl`` on the top: utilization 72.8% at the floorplan
+  and 73.6% routed (partitions and grid macros counted as macros), SLVT 13.5%
+  of 53,973 logic cells, one cell between a flip-flop and each of the 1,104
+  grid bank pins, read data registered on all 1,024 bits: all pass.
+- ``scripts/scan_shift top``: 204 chains of both levels (the top's 44 and
+  the partitions' 160), longest 307, 1,177 shift cycles, 176,694 bits
+  checked, no mismatch (23.6 minutes in Icarus with compilation).
+- ``scripts/reset_sim`` on both synthesized netlists: no control output
+  unknown after the resets.
+- ``scripts/flat_timing`` (``make flat-timing``) on both levels' final
+  netlists and sign-off parasitics, each partition copy by ``-path``:
+
+  ====== ====== ============ ============ ============== ========== ===========
+  Mode   Corner Setup WNS    Hold WNS     Hold endpoints Insertion  Skew
+  ====== ====== ============ ============ ============== ========== ===========
+  func   SS     -135.7 (273) -73.5        229            1,113.9    408.5
+  bist   SS     -135.7 (273) -73.5        229            1,113.9    408.5
+  shift  SS     +3,609.8     -73.5        229            1,113.9    408.5
+  func   FF     +97.8        -113.7       2,391          744.1      306.9
+  bist   FF     +97.8        -113.7       2,391          744.1      306.9
+  shift  FF     +4,742.6     -113.7       2,388          744.1      306.9
+  ====== ====== ============ ============ ============== ========== ===========
+
+  Figures in ps. Insertion and skew are over 62,207 clock sinks, all 72 macro
+  clock pins among them, with common-path pessimism removed. At SS the
+  earliest sink is a partition bank's clock pin (666.8 ps), the latest a
+  partition write-data register (1,113.9 ps), and the skew runs from that
+  bank pin to a top reset synchronizer. Flat hold at FF on the macro input pins fails in
+  every mode: 32 address pins (worst -107.4 ps, grid bank 0), 1,326
+  write-data pins (-102.4 ps), 3 write enables and, outside shift, 3 chip
+  enables; the worst are the grid banks, clocked late behind their
+  write-data gates.
+
 ECO trial on R2
 ---------------
 
@@ -351,6 +506,7 @@ runs above called for no RTL change. At the 53% starting utilization and the
 aspect ratios the partition's die is 145.109 x 173.699 um and the top's
 411.426 x 740.61 um.
 
-Not done in this pass: the top's detailed route, GDS and sign-off run, and
-with them flat timing, the clock insertion and skew check across both levels,
-macro hold at FF and the top's scan shift simulation.
+Not done in this pass: DRC of the top's GDS (about four hours at eight jobs),
+and the ECO and tree work that the listed misses call for: the grid banks'
+clocks (the corrected hook), the register tree's long leaves, hold at both
+levels, the slew misses, and the partition's own setup, slew and IR drop.
