@@ -413,7 +413,10 @@ reached DRC; at 34 of 630 windows in 13 minutes the top's DRC would have
 needed about four hours, past the session's end, so that run was stopped
 there and the checks after DRC ran on their own (``--only``, a folder of their
 own). DRC of the top's GDS has not run; the partition's GDS inside it passed
-DRC in R2.
+DRC in R2. In the run of the later checks, mutants passed (survivors 17 and
+26, both inside a partition copy); the routing check was 8 tiles in when the
+session's time ran out and was stopped, so levels, faults, goals and the
+record did not run, and ``runs/signoff.csv`` holds no top row yet.
 
 ============ ====== ==========================================================
 Check        Result Figure (TR7)
