@@ -51,12 +51,14 @@ azov_hge-cts: azov_hge-place
 	scripts/stage_run $(AZOV_HGE_STAMPS)/cts \
 	  '$(AZOV_HGE_ORFS) do-cts' \
 	  $(AZOV_HGE_RESULTS)/3_place.odb $(AZOV_HGE_SDC) $(AZOV_HGE_CONFIG) $(AZOV_HGE_ABSTRACT) \
-	  flow/azov_hge/pre_cts.tcl flow/azov_hge/post_cts.tcl flow/azov_hge/clock_trunk.tcl flow/hge_level/clock_gates.tcl flow/common/macro_pins.tcl
+	  flow/azov_hge/pre_cts.tcl flow/azov_hge/post_cts.tcl flow/azov_hge/clock_trunk.tcl flow/azov_hge/clock_skew.tcl \
+	  flow/azov_hge/collar_drive.tcl flow/hge_level/clock_gates.tcl flow/common/macro_pins.tcl
 
 azov_hge-route: azov_hge-cts
 	scripts/stage_run $(AZOV_HGE_STAMPS)/route \
 	  '$(AZOV_HGE_ROUTE_ORFS) do-route' \
-	  $(AZOV_HGE_RESULTS)/4_cts.odb $(AZOV_HGE_SDC) $(AZOV_HGE_CONFIG) $(AZOV_HGE_ABSTRACT)
+	  $(AZOV_HGE_RESULTS)/4_cts.odb $(AZOV_HGE_SDC) $(AZOV_HGE_CONFIG) $(AZOV_HGE_ABSTRACT) \
+	  flow/azov_hge/post_grt.tcl flow/azov_hge/collar_drive.tcl flow/common/macro_pins.tcl
 
 azov_hge-finish: azov_hge-route
 	scripts/stage_run $(AZOV_HGE_STAMPS)/finish \

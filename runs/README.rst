@@ -206,6 +206,16 @@ estimates. Placement figures use placement parasitics and ideal clocks.
      - -1,305 (flow report)
      - -73.5 (SS), -113.7 (FF)
      - 0
-     - 0 after seven router iterations
+     - 0 after seven router iterations; sign-off DRC passed
      - 222,907 with partitions
      - ``first_pass.rst``
+   * - TC9
+     - ``azov_hge``
+     - clock tree, on TR7's placement
+     - -67.6
+     - 
+     - -34.7
+     - not routed
+     - 
+     - 
+     - ``top_tree.rst``

@@ -77,18 +77,18 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {80 20}
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
-# The tree builder's stock arguments. On the first top tree the branches behind the 240 clock gates reached
-# their registers up to 300 ps before some ungated leaves (TR6); the builder's level balancing is obsolete in
-# this OpenROAD (CTS-0132), so the arguments stay the stock ones and the spread is left for the next pass.
+# The tree builder's stock arguments; its level balancing is obsolete in this OpenROAD (CTS-0132). The
+# spread that the builder leaves is evened out in post_cts.tcl (clock_skew.tcl and the gate hoisting).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
 # At the fast corner a scan chain's QN-to-SI hop has less than 15 ps over the hold check, so a 15 ps margin
 # put a delay cell on nearly every chain link (9,109 hold cells on TR6, stopped at the buffer limit).
 export HOLD_SLACK_MARGIN = 10
 
 # routing
-# Repair after global routing is left out while the clock structure is mended, since setup and hold misses
-# near a nanosecond and half a nanosecond would keep it running for hours.
+# The flow's repair after global routing is left out: its timing repair stops on the held collar nets
+# (ODB-0373). Net repair and the collar drivers' sizing run on the global route's parasitics in the hook.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_grt.tcl
 # The first top detailed route took 52 minutes an iteration on eight threads (TR6). The router stops after
 # ten iterations, so that a route that has not converged still yields a database whose remaining
 # violations the sign-off run reports.

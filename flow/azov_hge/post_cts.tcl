@@ -3,15 +3,21 @@
 global grid_clock_nets partition_clock_pins
 source $::env(COMMON_FLOW)/macro_pins.tcl
 source $::env(TOP_FLOW)/clock_trunk.tcl
+source $::env(TOP_FLOW)/clock_skew.tcl
+source $::env(TOP_FLOW)/collar_drive.tcl
+source $::env(HGE_ROOT)/flow/hge_level/clock_gates.tcl
 
 # the trunk to the partitions, and the register tree balanced against the partitions' registers
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
-# pull late clock gates up the tree, as in the partition
-source $::env(HGE_ROOT)/flow/hge_level/clock_gates.tcl
+# far leaves on near branch points, early leaves delayed to the tree's 90th percentile, late clock gates
+# pulled up the tree as in the partition, and early clock gates delayed to the same target
+clock_skew::rehang WC 60.0
+set skew_target [clock_skew::pad leaves WC "" 0.9 12.0 40.0 10]
 clock_gates::hoist WC 25.0 8
+clock_skew::pad gates WC $skew_target 0.9 12.0 40.0 10
 
 set centre_net [clock_trunk::build $partition_clock_pins]
 set tree_root [clock_trunk::tree_root [[ord::get_db_block] findInst clktrunk_1]]
@@ -57,6 +63,8 @@ report_worst_slack -max
 report_worst_slack -min
 set collar [macro_pins::collar fakeram_256x128]
 macro_pins::release $collar
+collar_drive::split_scan $collar
+estimate_parasitics -placement
 repair_timing_helper -setup -max_passes 4
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 # On the first top tree 12,298 endpoints missed hold by the margin, most of them scan inputs between
@@ -67,7 +75,9 @@ if {[catch {repair_timing_helper -hold -max_buffer_percent 15} message]} {
 }
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 macro_pins::strip fakeram_256x128
-macro_pins::protect [macro_pins::collar fakeram_256x128]
+set collar [macro_pins::collar fakeram_256x128]
+macro_pins::protect $collar
+collar_drive::size $collar 0.20 4 -placement
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

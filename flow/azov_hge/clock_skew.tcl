@@ -1,0 +1,260 @@
+# Top register tree skew
+
+namespace eval clock_skew {
+    variable stage_cell BUFx4_ASAP7_75t_R
+    variable count 0
+}
+
+proc clock_skew::is_tree_buffer {inst} {
+    return [expr {$inst ne "" && [string match BUF* [[$inst getMaster] getName]]}]
+}
+
+# A buffer that net repair put on a long clock wire (wire*, max_length* and the like), as opposed to the
+# tree builder's own buffers and this flow's trunk and delay stages.
+proc clock_skew::is_repeater {inst} {
+    return [expr {[clock_skew::is_tree_buffer $inst] && ![regexp {^(clkbuf|delaybuf|clktrunk|clkskew)_} [$inst getName]]}]
+}
+
+proc clock_skew::is_gate {inst} {
+    return [expr {$inst ne "" && [string match ICG* [[$inst getMaster] getName]]}]
+}
+
+# The first cell above a tree buffer that is not a buffer: a clock gate, or empty for the clock port.
+proc clock_skew::root {inst} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [macro_pins::driver [[$inst findITerm A] getNet]]
+        if {![clock_skew::is_tree_buffer $driver]} { return $driver }
+        set inst $driver
+    }
+    return $inst
+}
+
+# The leaves of the tree below the clock port: tree buffers that clock a register or a clock gate directly.
+# The trees behind the clock gates are left to the gate hoisting.
+proc clock_skew::leaves {block} {
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![clock_skew::is_tree_buffer $inst] || [clock_skew::root $inst] ne ""} continue
+        set out [$inst findITerm Y]
+        if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} continue
+        foreach iterm [[$out getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set sink [$iterm getInst]
+            if {[macro_pins::is_register $sink] || [clock_skew::is_gate $sink]} {
+                lappend leaves $inst
+                break
+            }
+        }
+    }
+    return $leaves
+}
+
+# Branch points of the tree below the clock port: the builder's buffers that drive other tree buffers and
+# no register or gate.
+proc clock_skew::branches {block} {
+    set branches {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]] || ![clock_skew::is_tree_buffer $inst]} continue
+        if {[clock_skew::root $inst] ne ""} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} continue
+        set kinds [lmap iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set sink [$iterm getInst]
+            expr {[clock_skew::is_tree_buffer $sink] ? "buffer" : "other"}
+        }]
+        if {[lsearch $kinds buffer] >= 0 && [lsearch $kinds other] < 0} { lappend branches $inst }
+    }
+    return $branches
+}
+
+proc clock_skew::centre {inst} {
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc clock_skew::distance {a b} {
+    lassign [clock_skew::centre $a] ax ay
+    lassign [clock_skew::centre $b] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+proc clock_skew::load_count {net} {
+    set n 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr n }
+    }
+    return [expr {$n + [llength [$net getBTerms]]}]
+}
+
+# Late rising arrival at a pin, in ps at the corner; empty where the clock does not reach.
+proc clock_skew::arrival {pin corner} {
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    set found [::clock_arrival::edges $vertex rise max]
+    set key [list clk $corner rise]
+    if {![dict exists $found $key]} { return "" }
+    return [expr {[dict get $found $key] * 1e12}]
+}
+
+# Hang far leaves on their nearest branch point. On TR7 the tree builder hung leaves of the south band on
+# branch points 320 um away in the spine, behind three or four repeaters, and their registers were clocked
+# up to 400 ps late. A leaf behind repeaters, or farther than max_um from its branch point, moves to the
+# nearest branch point that is not later than its own. Returns the number of leaves moved.
+proc clock_skew::rehang {corner max_um} {
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set branches [clock_skew::branches $block]
+    set moved 0
+    set removed 0
+    foreach leaf [clock_skew::leaves $block] {
+        # walk up through the repeaters to the branch point that feeds the leaf
+        set input [$leaf findITerm A]
+        set parent [macro_pins::driver [$input getNet]]
+        set repeaters 0
+        while {[clock_skew::is_repeater $parent]} {
+            incr repeaters
+            set parent [macro_pins::driver [[$parent findITerm A] getNet]]
+        }
+        if {$parent eq "" || ![regexp {^(clkbuf|delaybuf)_} [$parent getName]]} continue
+        if {$repeaters == 0 && [clock_skew::distance $parent $leaf] <= $max_um} continue
+        set limit [expr {[clock_skew::arrival "[$parent getName]/Y" $corner] + 20.0}]
+        set best ""
+        set best_distance 1e12
+        foreach branch $branches {
+            set d [clock_skew::distance $branch $leaf]
+            if {$d >= $best_distance} continue
+            set a [clock_skew::arrival "[$branch getName]/Y" $corner]
+            if {$a eq "" || $a > $limit} continue
+            set best $branch
+            set best_distance $d
+        }
+        if {$best eq "" || $best eq $parent} continue
+        set old [$input getNet]
+        $input disconnect
+        $input connect [[$best findITerm Y] getNet]
+        incr moved
+        # remove the repeaters that now drive nothing
+        while {[clock_skew::load_count $old] == 0} {
+            set driver [macro_pins::driver $old]
+            if {![clock_skew::is_repeater $driver]} break
+            set upper [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $old
+            incr removed
+            set old $upper
+        }
+        utl::info FLW 971 [format "clock skew: %s hung from %s to %s, %.1f um away, %d repeaters" \
+            [$leaf getName] [$parent getName] [$best getName] $best_distance $repeaters]
+    }
+    utl::info FLW 972 "clock skew: $moved far leaves re-hung, $removed repeaters removed"
+    return $moved
+}
+
+# Each leaf's latest arrival over the registers on its own net; the registers behind its clock gates are
+# left to the gates. Leaves that clock only gates are left out.
+proc clock_skew::leaf_arrivals {leaves corner} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set result [dict create]
+    foreach leaf $leaves {
+        set late ""
+        foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+            if {![$iterm isInputSignal] || ![macro_pins::is_register [$iterm getInst]]} continue
+            set a [clock_skew::arrival "[[$iterm getInst] getName]/CLK" $corner]
+            if {$a ne "" && ($late eq "" || $a > $late)} { set late $a }
+        }
+        if {$late ne ""} { dict set result [$leaf getName] $late }
+    }
+    return $result
+}
+
+# Each clock gate's latest arrival over its registers, for the gates whose clock comes from the port's tree.
+proc clock_skew::gate_arrivals {gates corner} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set block [ord::get_db_block]
+    set result [dict create]
+    dict for {gate names} $gates {
+        set inst [$block findInst $gate]
+        set source [macro_pins::driver [[$inst findITerm CLK] getNet]]
+        if {$source ne "" && [clock_skew::root $source] ne ""} continue
+        set late ""
+        foreach name $names {
+            set a [clock_skew::arrival $name/CLK $corner]
+            if {$a ne "" && ($late eq "" || $a > $late)} { set late $a }
+        }
+        if {$late ne ""} { dict set result $gate $late }
+    }
+    return $result
+}
+
+# Put stages of the stage cell ahead of a cell's clock input, at the cell.
+proc clock_skew::delay {inst pin_name stages} {
+    variable stage_cell
+    variable count
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $stage_cell]
+    lassign [$inst getLocation] x y
+    set input [$inst findITerm $pin_name]
+    for {set i 0} {$i < $stages} {incr i} {
+        set net [$input getNet]
+        set stage [odb::dbInst_create $block $master clkskew_[incr count]]
+        set out [odb::dbNet_create $block clkskew_${count}_clk]
+        $out setSigType CLOCK
+        [$stage findITerm A] connect $net
+        [$stage findITerm Y] connect $out
+        $stage setLocation $x $y
+        $stage setPlacementStatus PLACED
+        $input disconnect
+        $input connect $out
+    }
+}
+
+proc clock_skew::percentile {values fraction} {
+    set values [lsort -real $values]
+    set index [expr {min([llength $values] - 1, int($fraction * [llength $values]))}]
+    return [lindex $values $index]
+}
+
+# Delay the early units toward the target, for at most the given rounds: kind "leaves" pads tree leaves by
+# the registers on their own nets, kind "gates" pads clock gates by the registers behind them. Without a
+# target, the target is the given percentile of the units' latest arrivals before any stage goes in. Each
+# round adds to every unit still short by more than the tolerance as many stages as fit in the shortfall at
+# stage_ps a stage, at least one. Returns the target.
+proc clock_skew::pad {kind corner target fraction tolerance_ps stage_ps rounds} {
+    set block [ord::get_db_block]
+    if {$kind eq "leaves"} {
+        set units [clock_skew::leaves $block]
+        set pin_name A
+    } else {
+        set units [clock_gates::registers $block]
+        set pin_name CLK
+    }
+    for {set round 1} {$round <= $rounds} {incr round} {
+        if {$kind eq "leaves"} {
+            set arrivals [clock_skew::leaf_arrivals $units $corner]
+        } else {
+            set arrivals [clock_skew::gate_arrivals $units $corner]
+        }
+        set values [dict values $arrivals]
+        if {[llength $values] == 0} { return $target }
+        if {$target eq ""} { set target [clock_skew::percentile $values $fraction] }
+        set added 0
+        set short_units 0
+        dict for {name late} $arrivals {
+            set short [expr {$target - $late}]
+            if {$short <= $tolerance_ps} continue
+            incr short_units
+            set stages [expr {max(1, int(floor($short / $stage_ps)))}]
+            clock_skew::delay [$block findInst $name] $pin_name $stages
+            incr added $stages
+        }
+        utl::info FLW 973 [format "clock skew %s round %d: %d units, earliest %.1f ps, median %.1f, target %.1f, latest %.1f; %d short, %d stages added" \
+            $kind $round [llength $values] [tcl::mathfunc::min {*}$values] [clock_skew::percentile $values 0.5] $target \
+            [tcl::mathfunc::max {*}$values] $short_units $added]
+        if {$added == 0} break
+    }
+    return $target
+}

@@ -1,0 +1,82 @@
+Top register tree and collar nets (TC9)
+=======================================
+
+TC9 tried the top's new tree step and collar repair on the placed database of
+TR7 (the top on the routed partition R2), through the clock tree stage of the
+flow, with placement parasitics. It ran outside ``build/`` on a copy of
+``3_place.odb``. Figures are register clock arrivals at the slow (WC) and fast
+(BC) corners, and rest on the partition's abstract, so they are estimates.
+
+Cause
+-----
+
+On TR7 the register tree had leaves up to 400 ps later than the median leaf.
+The tree builder lays its branch points over the whole core, while the top's
+registers stand in the spine and the south band, and it hung some south-band
+leaves on branch points in the middle of the spine. Net repair then put three
+or four repeaters on those 320 um wires (RSZ-0047, 18 buffers on 6 nets)::
+
+    clkbuf_4_8_0_clk_regs  (200.9, 331.3)
+    wire19614              (164.4, 332.4)
+    wire19613              (147.4, 209.0)
+    wire19612              (147.4,  98.0)
+    clkbuf_leaf_161_clk_regs (112.1, 8.9)
+
+The clock gates sit on a second tree of their own (240 sinks) that arrived
+earlier than the register leaves. Hold repair met 10,239 endpoints and stopped
+at its buffer limit (9,111 buffers), and the hold buffers then lengthened
+setup paths.
+
+The collar nets, which no repair cell may enter, also carried the scan hop to
+the next register of the chain, up to 165 um away at another bank. Their
+single-drive scan flip-flops reached 0.57 to 0.73 ns of slew at SS on TR7.
+
+Fix
+---
+
+``flow/azov_hge/clock_skew.tcl`` runs before the gate hoisting. A leaf that is
+fed through repeaters, or stands over 60 um from its branch point, moves to the
+nearest branch point of the port's tree that is not later than its own, and
+the repeaters left without loads are removed (47 leaves, 12 repeaters). Each
+leaf whose own registers arrive early against the 90th percentile of the
+leaves' latest arrivals (812.6 ps) gets BUFx4 stages ahead of it. After the
+gate hoisting, each clock gate whose registers are early against the same
+target gets stages ahead of its clock pin.
+
+``flow/azov_hge/collar_drive.tcl`` moves each collar register's scan loads to
+a buffer beside it (1,027 hops), before timing repair, and sizes up the
+drivers of collar nets whose slew is over 0.20 ns after repair. The same sizing
+runs again on the global route's parasitics in ``post_grt.tcl``, followed by
+net repair, which TR7 left out.
+
+Results
+-------
+
+=============================================== ============== ==============
+Figure (placement parasitics)                   TR7 tree step  TC9
+=============================================== ============== ==============
+register arrivals, WC, 1st to 99th percentile   888 to 1,020   937 to 985
+register arrivals, WC, earliest to latest       874 to 1,161   902 to 989
+register arrivals, BC, 1st to 99th percentile   not measured   538 to 615
+register stages ahead of the tree root          5              2
+delay stages on leaves and gates                none           545 and 817
+hold endpoints before repair                    10,239         10,429
+hold buffers                                    9,111 (limit)  7,969
+setup WNS after the tree stage                  -82.1 ps       -67.6 ps
+hold WNS after the tree stage                   -114.8 ps      -34.7 ps
+collar nets over 0.20 ns after sizing           not sized      5, worst 0.272
+=============================================== ============== ==============
+
+The spread at BC is wider than at WC, since the delay stages speed up at the
+fast corner more than the wires that they balance. The hold endpoints did not
+fall: most are direct scan hops from QN to SI, which miss the 10 ps margin at
+BC with almost any skew, and hold repair now covers them within its limit.
+
+The worst setup path after the tree stage is the clock-gating check of the
+feature port's skid gate (``u_feat_out/u_skid_gate/u_icg/ENA``, -104 ps at WC
+before repair). Its enable comes from the ``feat_ready`` port, whose budget is
+450 ps after the port registers' clock, and the gate's clock arrives 360 ps
+ahead of that register because the gated tree below it spans 100 x 290 um.
+The tree step does not mend it. The 1,362 delay stages add about 1 mW of
+clock power by estimate; the power check of the next routed top will measure
+it.
