@@ -209,6 +209,16 @@ estimates. Placement figures use placement parasitics and ideal clocks.
      - 0 after seven router iterations; sign-off DRC passed
      - 222,907 with partitions
      - ``first_pass.rst``
+   * - R3
+     - ``hge_level``
+     - GDS, sign-off run in part
+     - -33.9
+     - -289.2 (flow report)
+     - -22.1 (SS), -24.7 (FF)
+     - 0
+     - 0 after six router iterations
+     - 
+     - ``first_pass.rst``
    * - TC9
      - ``azov_hge``
      - clock tree, on TR7's placement

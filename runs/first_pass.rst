@@ -402,6 +402,64 @@ showed the corrected rule picks an ungated leaf of the tree for all eight
 banks (128 of 138 collar registers share it). TR7's database keeps the
 fault; the next top run takes the corrected hook from the tree stage on.
 
+Partition rebuilt on the committed flow (R3)
+--------------------------------------------
+
+The partition flow had changed since R2 (its scan ports get buffers, and the
+tree-sink walk moved into the common procedures), so ``make hge_level-final``
+rebuilt it from the floorplan at commit ``07df774``, with a DRC run of the top
+and the top's tree trials beside it. The tree stage ended at -1.1 ps setup and
+-30.2 ps hold on placement parasitics, and the bank leads at BC were again
+short of 25 ps on some banks (bank 7 at 7.0 ps). Detailed routing took
+2 h 25 min on eight threads (24.9 GB peak):
+
+================ ======= ======= ===== ==== === === ===
+Iteration        0       1       2     3    4   5   6
+================ ======= ======= ===== ==== === === ===
+violations       32,543  10,477  9,149 462  31  1   0
+================ ======= ======= ===== ==== === === ===
+
+The final report gave -33.9 ps WNS and -289.2 ps TNS at SS (R2: -40.0 and
+-346.1). The abstract's mean register latency at the slow corner is 293.7 ps
+(R2: 291.7).
+
+A full ``signoff run`` with ``--record`` on R3 (six jobs) had reported the
+checks below when the session ended; DRC, IR drop, levels, goals, faults and
+the record had not reported, and ``runs/signoff.csv`` keeps R2's figures.
+The scan port buffers that the partition flow now inserts broke the design:
+the structure check finds combinational loops and fighting drivers through
+the buffers of ``scan_out[1]``, ``[2]`` and ``[9]``, and equivalence, the RTL
+check and the netlist simulation fail on 12 ``u_blend.res_feat`` registers.
+R3 is therefore no base for the top; the fault is in the port buffer step of
+the common scan procedures and is the first item of the next pass.
+
+============ ====== ==========================================================
+Check        Result Figure (R3)
+============ ====== ==========================================================
+lock, place- PASS
+ment,
+design,
+size, grid,
+lvs, macros,
+crossings,
+bench,
+coverage,
+parasitics,
+corners,
+routing,
+exceptions,
+constrained,
+sdc
+structure    FAIL   3 loops and 3 fighting nets at scan_out[1], [2], [9]
+equiv, rtl   FAIL   12 registers differ (u_blend.res_feat[22] and on)
+gatesim      FAIL   all six tests on the final netlist, wrong res_feat bits
+power, ir    ERROR  the workload fails on the final netlist
+slack        FAIL   setup -33.9 ps at SS (38 endpoints); hold -22.1 ps (SS),
+                    -26.7 ps (TT), -24.7 ps (FF, 70 endpoints)
+electrical   FAIL   slew over 0.32 ns on 71 pins at SS, worst 0.381 ns
+clocks       FAIL   clock slew 123.3 ps at TT on u_window/serve_late[7]
+============ ====== ==========================================================
+
 TR7 sign-off runs and own checks
 --------------------------------
 

@@ -80,3 +80,38 @@ ahead of that register because the gated tree below it spans 100 x 290 um.
 The tree step does not mend it. The 1,362 delay stages add about 1 mW of
 clock power by estimate; the power check of the next routed top will measure
 it.
+
+Global route of TC9
+~~~~~~~~~~~~~~~~~~~
+
+The TC9 tree stage then went through the flow's global route with the
+collar sizing of ``post_grt.tcl`` (4 threads, 21 minutes). Net repair after
+global routing stopped there on inconsistent parasitics (EST-0104) and was
+moved to the tree stage, where it ran clean on TC9's database in a session of
+its own (28 slew misses, 24 buffers); that version of the tree stage has not
+run through the flow yet.
+
+================================ ================================
+Figure (global route parasitics) TC9
+================================ ================================
+overflow                         0 (13.7% of resources used)
+wirelength                       1,277,352 um
+setup WNS                        -46.7 ps
+hold WNS                         -128.7 ps
+collar nets over 0.26 ns         4, worst 0.385 ns after sizing
+pins over the 0.32 ns slew limit 324 lines in the report
+================================ ================================
+
+The hold figure is far from the -34.7 ps that the tree stage reported before
+it wrote its database; reloading that database with placement parasitics gave
+-121.9 ps, so the gap lies in how the stage's own timing was set up, which is
+not found yet. The worst hold paths at BC run from the feature port's skid
+registers to its output registers: the skid gate's registers are clocked at
+504 ps and the output gate's at 741 ps, because the output gate's tree spans
+the spine and its wires do not speed up at the fast corner as the stages do::
+
+    u_feat_out/u_skid_gate/u_icg/GCLK      402.0
+    u_feat_out/skid_data[21]$_DFF_P_/CLK   504.2
+    u_feat_out/u_output_gate/u_icg/GCLK    484.8
+    u_feat_out/feat_data[21]$_DFF_P_/CLK   741.1
+    slack                                 -128.7

@@ -77,6 +77,8 @@ set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 macro_pins::strip fakeram_256x128
 set collar [macro_pins::collar fakeram_256x128]
 macro_pins::protect $collar
+estimate_parasitics -placement
+repair_design_helper
 collar_drive::size $collar 0.20 4 -placement
 detailed_placement
 check_placement -verbose
