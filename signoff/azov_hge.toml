@@ -1,5 +1,6 @@
 include = "signoff/azov_hge.limits.toml"
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/azov_hge/results/asap7/azov_hge/base/1_2_yosys.v"

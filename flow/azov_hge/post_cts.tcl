@@ -75,6 +75,7 @@ if {[catch {repair_timing_helper -hold -max_buffer_percent 15} message]} {
 }
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 macro_pins::strip fakeram_256x128
+macro_pins::strip_read fakeram_256x128
 set collar [macro_pins::collar fakeram_256x128]
 macro_pins::protect $collar
 estimate_parasitics -placement

@@ -24,6 +24,7 @@ repair_timing_helper -setup -max_passes 4
 # throughout, a feature output register whose gated clock tree its leaves' routes make late, and
 # -max_iterations 300 did not stop it (440 iterations in a second run). The misses are the tree's to mend.
 macro_pins::strip fakeram_256x128
+macro_pins::strip_read fakeram_256x128
 set collar [macro_pins::collar fakeram_256x128]
 macro_pins::protect $collar
 collar_drive::size $collar 0.26 3
