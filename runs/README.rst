@@ -279,3 +279,13 @@ estimates. Placement figures use placement parasitics and ideal clocks.
      - not routed
      - 
      - ``first_pass.rst``
+   * - TR9
+     - ``azov_hge``
+     - routed and signed off (open), on R6
+     - -28.8 (sign-off, SS)
+     - -100.0
+     - -254.9 (sign-off, SS)
+     - 0
+     - pass, 630 of 3,150 windows
+     - 9,980 (57,507 logic cells)
+     - ``first_pass.rst``

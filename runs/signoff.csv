@@ -16,6 +16,7 @@ azov_hge,power_mw,364.716
 azov_hge,setup_slack_ns,-0.028831
 azov_hge,synth_cells,37812
 azov_hge,timed_endpoints,87007
+azov_hge,wire_length_um,1.16876e+06
 hge_level,bench_latency_cycles,16
 hge_level,bench_peak_samples_per_kcycle,1000
 hge_level,cell_area_um2,8716.94
