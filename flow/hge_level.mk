@@ -60,7 +60,8 @@ hge_level-cts: hge_level-place
 
 hge_level-route: hge_level-cts
 	$(call run_stage,route,$(LEVEL_ROUTE_ORFS) do-route,$(LEVEL_RESULTS)/5_route.odb,\
-		$(LEVEL_RESULTS)/4_cts.odb $(LEVEL_SDC) $(LEVEL_CONFIG))
+		$(LEVEL_RESULTS)/4_cts.odb $(LEVEL_SDC) $(LEVEL_CONFIG) \
+		$(LEVEL_HOOKS)/post_grt.tcl $(HGE_ROOT)/flow/azov_hge/collar_drive.tcl $(LEVEL_COMMON))
 
 hge_level-final: hge_level-route
 	$(call run_stage,final,$(LEVEL_ROUTE_ORFS) do-finish do-gds,$(LEVEL_RESULTS)/6_final.gds,\

@@ -59,6 +59,7 @@ export POST_CTS_TCL = $(LEVEL_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 
 # routing
-# The collar nets are held against repair, which repair_timing after global routing stops on (ODB-0373),
-# so timing is repaired after the clock tree only.
+# The flow's own repair after global routing stops on the held collar nets (ODB-0373). Slew, setup and hold
+# are repaired in the hook instead, with the collar nets released inside an incremental route.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_FLOW)/post_grt.tcl
