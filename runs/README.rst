@@ -319,3 +319,33 @@ estimates. Placement figures use placement parasitics and ideal clocks.
      - pass
      - 59,452 logic cells
      - ``top_gated_trees.rst``
+   * - R7
+     - ``hge_level``
+     - GDS, full sign-off run (bank clock buffers, repair on the global routes)
+     - -21.3 (sign-off, SS)
+     - -90.9 (flow report)
+     - -6.2 (func, FF); -38.6 (shift, SS, scan_en)
+     - 0
+     - 0 after nine router iterations; sign-off DRC passed
+     - 8,653
+     - ``bank_clocks.rst``
+   * - TR12
+     - ``azov_hge``
+     - global route, on R6 (grid bank clock buffers, hold repair on the global routes)
+     - -115.1 (WC)
+     - -1,127.8
+     - -139.0 (WC, read data)
+     - 0
+     - not routed
+     - 
+     - ``bank_clocks.rst``
+   * - TR12c
+     - ``azov_hge``
+     - global route, on R6 (banks at the read gate, write groups lagged)
+     - -83.4 (WC)
+     - -3,380.9
+     - -60.4 (partition input pins)
+     - 0
+     - not routed
+     - 
+     - ``bank_clocks.rst``

@@ -88,10 +88,10 @@ proc clock_skew::load_count {net} {
     return [expr {$n + [llength [$net getBTerms]]}]
 }
 
-# Late rising arrival at a pin, in ps at the corner; empty where the clock does not reach.
-proc clock_skew::arrival {pin corner} {
+# Rising arrival at a pin, in ps at the corner, late unless side is min; empty where the clock does not reach.
+proc clock_skew::arrival {pin corner {side max}} {
     set vertex [lindex [[get_pins $pin] vertices] 0]
-    set found [::clock_arrival::edges $vertex rise max]
+    set found [::clock_arrival::edges $vertex rise $side]
     set key [list clk $corner rise]
     if {![dict exists $found $key]} { return "" }
     return [expr {[dict get $found $key] * 1e12}]
@@ -193,15 +193,15 @@ proc clock_skew::gate_arrivals {gates corner} {
 # Put stages of the stage cell ahead of a cell's clock input, at the cell.
 proc clock_skew::delay {inst pin_name stages} {
     variable stage_cell
-    variable count
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $stage_cell]
     lassign [$inst getLocation] x y
     set input [$inst findITerm $pin_name]
     for {set i 0} {$i < $stages} {incr i} {
         set net [$input getNet]
-        set stage [odb::dbInst_create $block $master clkskew_[incr count]]
-        set out [odb::dbNet_create $block clkskew_${count}_clk]
+        set name [clock_skew::new_name clkskew]
+        set stage [odb::dbInst_create $block $master $name]
+        set out [odb::dbNet_create $block ${name}_clk]
         $out setSigType CLOCK
         [$stage findITerm A] connect $net
         [$stage findITerm Y] connect $out
@@ -286,4 +286,144 @@ proc clock_skew::buffer_enables {max_um cell} {
     }
     utl::info FLW 974 "clock gates: $added far enables buffered"
     return $added
+}
+
+# A name for a new cell whose own name and output net name are both unused.
+proc clock_skew::new_name {prefix} {
+    variable count
+    set block [ord::get_db_block]
+    while {[$block findInst ${prefix}_[incr count]] ne "NULL" || [$block findNet ${prefix}_${count}_clk] ne "NULL"} {}
+    return ${prefix}_$count
+}
+
+# The bank's read registers: the flip-flops on its read data.
+proc clock_skew::read_registers {bank} {
+    set names {}
+    foreach iterm [$bank getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && [macro_pins::is_register [$load getInst]]} { lappend names [[$load getInst] getName] }
+        }
+    }
+    return [lsort -unique $names]
+}
+
+# The bank's write lead at BC, its registers' earliest clock arrival less the bank's latest, and its read margin
+# at WC, the bank's earliest arrival plus access_ps less its read registers' latest arrival, both in ps.
+proc clock_skew::bank_lead {bank registers readers access_ps} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach name $registers {
+        set arrival [clock_skew::arrival $name/CLK BC min]
+        if {$arrival ne ""} { lappend arrivals $arrival }
+    }
+    set lead [expr {[tcl::mathfunc::min {*}$arrivals] - [clock_skew::arrival "[$bank getName]/clk" BC]}]
+    set read_margin 1e9
+    if {[llength $readers] > 0} {
+        set latest [tcl::mathfunc::max {*}[lmap name $readers {clock_skew::arrival $name/CLK WC}]]
+        set read_margin [expr {[clock_skew::arrival "[$bank getName]/clk" WC min] + $access_ps - $latest}]
+    }
+    return [list $lead $read_margin]
+}
+
+# Drive a grid bank's clock pin from a buffer of its own beside the pin. The buffer hangs on the tree net at
+# the clock gate of the bank's read registers and is delayed by stages until those registers trail the bank
+# by at most access_ps at WC. The write registers that then lead the bank by less than lead_ps at BC move,
+# group by group, behind lag stages. The macro's access time is the same at every corner while the tree
+# slows down, so the read registers bound the lead from above: TR12 hung two banks 90 ps ahead of their write
+# registers, and their read registers, 250 ps behind their gate, missed hold by 139 ps at WC. The pin itself
+# loads 25 fF at the macro's corner, which on TR11 gave up to 255 ps of slew from a leaf net 60 um away.
+proc clock_skew::drive_bank {bank registers lead_ps cell access_ps max_lag} {
+    variable stage_cell
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set readers [clock_skew::read_registers $bank]
+    if {[llength $readers] == 0} { utl::error FLW 975 "[$bank getName]: no read register" }
+
+    # tap at the read registers' gate
+    set sink [macro_pins::tree_sink [$block findInst [lindex $readers 0]]]
+    set net [$sink getNet]
+    if {[macro_pins::is_register [$sink getInst]]} {
+        set leaf [macro_pins::driver $net]
+        if {[clock_skew::is_tree_buffer $leaf]} { set net [[$leaf findITerm A] getNet] }
+    }
+
+    # buffer just outside the macro edge that holds the pin
+    set pin [$bank findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    if {!$found} { utl::error FLW 976 "[$bank getName]: clock pin has no shape" }
+    set box [$bank getBBox]
+    if {$x - [$box xMin] < [$box xMax] - $x} {
+        set x [expr {[$box xMin] - 2 * $dbu}]
+    } else {
+        set x [expr {[$box xMax] + $dbu}]
+    }
+    set name [clock_skew::new_name bankclk]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    if {[$pin getNet] ne "NULL"} { $pin disconnect }
+    $pin connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+
+    # delay the bank while its read registers trail it by more than its access time
+    set bank_stages 0
+    for {set round 0} {$round < $max_lag} {incr round} {
+        lassign [clock_skew::bank_lead $bank $registers $readers $access_ps] lead read_margin
+        if {$read_margin >= 0} break
+        clock_skew::delay $buffer A 1
+        incr bank_stages
+    }
+
+    # lag the write groups that trail the bank by less than the lead
+    # A group is the bank's registers whose tree sinks, their own clock pins or their gate's, share a net.
+    set stages 0
+    for {set round 0} {$round < $max_lag} {incr round} {
+        lassign [clock_skew::bank_lead $bank $registers $readers $access_ps] lead read_margin
+        set bank_late [clock_skew::arrival "[$bank getName]/clk" BC]
+        set sinks [dict create]
+        set members [dict create]
+        foreach name $registers {
+            set group_sink [macro_pins::tree_sink [$block findInst $name]]
+            set key [[$group_sink getNet] getName]
+            if {![dict exists $sinks $key] || [lsearch -exact [dict get $sinks $key] $group_sink] < 0} {
+                dict lappend sinks $key $group_sink
+            }
+            dict lappend members $key $name
+        }
+        set short 0
+        dict for {key names} $members {
+            set early [tcl::mathfunc::min {*}[lmap name $names {clock_skew::arrival $name/CLK BC min}]]
+            if {$early - $bank_late >= $lead_ps} continue
+            set group_sinks [dict get $sinks $key]
+            set stage_name [clock_skew::new_name clkskew]
+            set stage [odb::dbInst_create $block [[ord::get_db] findMaster $stage_cell] $stage_name]
+            set stage_out [odb::dbNet_create $block ${stage_name}_clk]
+            $stage_out setSigType CLOCK
+            [$stage findITerm A] connect [$block findNet $key]
+            [$stage findITerm Y] connect $stage_out
+            set sum_x 0
+            set sum_y 0
+            foreach group_sink $group_sinks {
+                $group_sink disconnect
+                $group_sink connect $stage_out
+                lassign [[$group_sink getInst] getLocation] sink_x sink_y
+                incr sum_x $sink_x
+                incr sum_y $sink_y
+            }
+            $stage setLocation [expr {$sum_x / [llength $group_sinks]}] [expr {$sum_y / [llength $group_sinks]}]
+            $stage setPlacementStatus PLACED
+            incr short
+            incr stages
+        }
+        if {$short == 0} break
+    }
+    lassign [clock_skew::bank_lead $bank $registers $readers $access_ps] lead read_margin
+    utl::info FLW 977 [format "%s clocked through %s from %s after %d stages, %d lag stages, write lead %.1f ps at BC, read margin %.1f ps at WC" \
+        [$bank getName] [$buffer getName] [$net getName] $bank_stages $stages $lead $read_margin]
+    return $lead
 }

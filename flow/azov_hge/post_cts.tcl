@@ -31,28 +31,18 @@ set centre_net [clock_trunk::build $partition_clock_pins]
 set tree_root [clock_trunk::tree_root [[ord::get_db_block] findInst clktrunk_1]]
 clock_trunk::balance $tree_root $centre_net $partition_clock_pins [clock_trunk::partition_insertion] 40
 
-# Hang each grid bank one buffer ahead of the leaf that clocks most of its collar registers.
-# That lead is the hold margin of the bank pins, whose nets take no hold buffer. A register behind a
-# clock gate counts at the gate's clock pin, since the bank's clock is never gated: on TR7, which took
-# the registers' own leaves, the banks hung behind their write-data gates and failed BIST.
+# Drive each grid bank's clock pin from its own buffer, timed against both sides of the bank. Every register
+# at the bank's inputs must trail the bank by 40 ps at BC on placement estimates, which is the hold margin of
+# the bank pins (no hold cell may go on their nets) and must still be 20 ps at FF once routed. The read
+# registers may trail the bank by at most 175 ps at WC: the macro's access time is 218 ps, 196 ps at the early
+# derate, and the rest is the capture's hold and routing. A register behind a clock gate counts through the
+# gate, since the bank's clock is never gated: on TR7, which took the registers' own leaves, the banks hung
+# behind their write-data gates and failed BIST.
 set collar [macro_pins::collar fakeram_256x128]
-set block [ord::get_db_block]
 foreach entry $grid_clock_nets {
-  lassign $entry bank root
-  set prefix [join [lrange [split [$bank getName] /] 0 end-2] /]/
-  set leaves [dict create]
-  foreach name [dict get $collar registers] {
-    if {[string first $prefix $name] != 0} continue
-    dict incr leaves [[[macro_pins::tree_sink [$block findInst $name]] getNet] getName]
-  }
-  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
-  set net $root
-  if {$leaf ne ""} {
-    set buffer [macro_pins::driver [$block findNet $leaf]]
-    if {$buffer ne "" && [$buffer findITerm A] ne "NULL"} { set net [[$buffer findITerm A] getNet] }
-  }
-  [$bank findITerm clk] connect $net
-  utl::info FLW 941 "[$bank getName] clocked from [$net getName]"
+  set bank [lindex $entry 0]
+  set registers [lsort -unique [dict get $collar owners [$bank getName]]]
+  clock_skew::drive_bank $bank $registers 40.0 BUFx12f_ASAP7_75t_R 175.0 8
 }
 
 # budgets against the built tree

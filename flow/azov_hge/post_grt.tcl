@@ -17,19 +17,40 @@ report_worst_slack -min
 global_route -start_incremental
 set collar [macro_pins::collar fakeram_256x128]
 macro_pins::release $collar
+
+# Repair slew to 20% under the limit. TR11 left 26 pins over the limit at SS on these estimates and 267
+# after detailed routing.
+set ::env(SLEW_MARGIN) 20
 repair_design_helper
 repair_timing_helper -setup -max_passes 4
 # Setup repair leaves slew misses of its own (38 pins at SS on TR10's global route), so slew is repaired again.
 repair_design_helper
-# Hold is not repaired here. On TR8, hold repair on the global routes ran 280 iterations in its first
-# 7 minutes and 580 in 52 (TNS from -97.1 ns to -75.5 ns and -49.2 ns) with the worst endpoint at -218 ps
-# throughout, a feature output register whose gated clock tree its leaves' routes make late, and
-# -max_iterations 300 did not stop it (440 iterations in a second run). The misses are the tree's to mend.
 macro_pins::strip fakeram_256x128
 macro_pins::strip_read fakeram_256x128
 set collar [macro_pins::collar fakeram_256x128]
 macro_pins::protect $collar
-collar_drive::size $collar 0.26 3
+# Size the collar drivers to 0.20 ns. At 0.26 ns TR11's collar nets came out at up to 0.457 ns after routing.
+collar_drive::size $collar 0.20 4
+
+# Repair hold with the collar nets and the read nets held, so that no delay cell goes between a register and
+# a bank pin. The repair must keep 80 ps of setup slack: without a margin it put an HB4 (about 50 ps at BC,
+# 120 ps at WC) on a feature output path of TR12 and left it at -115 ps. TR8's repair here ran for hours on a
+# gated-tree leaf that routing made late; with the short clock nets it took 43 minutes on TR12.
+set read_nets {}
+foreach bank [[ord::get_db_block] getInsts] {
+  if {[[$bank getMaster] getName] ne "fakeram_256x128"} continue
+  foreach iterm [$bank getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend read_nets [$iterm getNet] }
+  }
+}
+foreach net $read_nets { $net setDoNotTouch 1 }
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+if {[catch {repair_timing_helper -hold -setup_margin 80 -max_buffer_percent 5} message]} {
+  utl::warn FLW 944 "hold repair stopped: $message"
+}
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+foreach net $read_nets { $net setDoNotTouch 0 }
+macro_pins::strip_read fakeram_256x128
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
