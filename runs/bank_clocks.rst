@@ -169,8 +169,11 @@ read cells removed after repair                        1,142                  0
 Both bank-side misses are gone: no bank input pin and no read register misses
 hold. The hold misses left are top registers to partition input pins
 (``u_level5/smp_pos[54]``, -60.4 ps, and ``cfg_wdata`` and ``scan_in`` pins),
-which the repair did not mend; whether its setup margin held it back was not
-checked. Setup misses by 83.4 ps at ``u_marcher/sample_valid``, the grid's
+which the repair had mended: it ended at -27.8 ps (a bank 4 address pin,
+which it may not touch) and -0.56 ns in all, and these pins have 536 ps of
+setup slack. They came back after the repair, through legalization and the
+incremental global route that close the hook, so the hook needs a second hold
+repair on the final global routes. Setup misses by 83.4 ps at ``u_marcher/sample_valid``, the grid's
 ``cfg_rdata`` and the feature port's registers, against 33.4 ps on TR11. The
 earliest-register lead, measured on the global routes, fell to -14.3, 14.5,
 37.0, 35.7, -2.5, 13.4, 44.3 and 37.7 ps, although each pin's own hold
@@ -178,7 +181,7 @@ passes; that measure counts every collar register, whatever its path.
 
 TR12c was not routed: the partition's abstract changed with R7, so the top's
 next run starts from synthesis on it. That run has to bring the setup back,
-find why hold repair left the partition input pins, and cut the 241 lag
+repair hold again after the incremental route, and cut the 241 lag
 stages, for example by lagging a whole bank's ungated registers behind one
 stage chain instead of each group by itself.
 
