@@ -349,3 +349,13 @@ estimates. Placement figures use placement parasitics and ideal clocks.
      - not routed
      - 
      - ``bank_clocks.rst``
+   * - TR13
+     - ``azov_hge``
+     - global route, on R7 (second hold repair on the incremental routes)
+     - -43.0 (WC)
+     - -674.5
+     - -5.3 (ray port registers)
+     - 0
+     - 
+     - 
+     - ``bank_clocks.rst``

@@ -185,6 +185,56 @@ repair hold again after the incremental route, and cut the 241 lag
 stages, for example by lagging a whole bank's ungated registers behind one
 stage chain instead of each group by itself.
 
+TR13: the top on R7's abstract
+------------------------------
+
+TR13 is the top rebuilt from synthesis on R7's abstract, with TR12c's tree
+stage unchanged and two changes to the global-route hook: setup repair runs up
+to ten passes instead of four, and hold is repaired a second time on the
+incremental routes that the first repair's cells received. Synthesis to
+placement took 17 minutes, the tree stage 29 and the global-route stage 45
+(its first hold repair 20 minutes, the second 85 s), all at the pinned thread
+counts.
+
+The tree stage gave the banks 21 to 44 lag stages each (250 in all), with
+write leads of 38.4 to 51.7 ps at BC and read margins of 6.5 to 30.7 ps at WC
+on placement estimates. It ended at -15.6 ps setup (TR12c: -145.1) and
+-238.6 ps hold. Its hold repair took the hold TNS from -279.9 ns to -12.8 ns
+for 0.5% of area and then stayed on one collar scan input (bank 4
+``wdata_q[23]/SI``, -224.6 ps) for 12,000 iterations.
+
+=============================== ====================== ======================
+Figure on the global routes     TR12c                  TR13
+=============================== ====================== ======================
+setup before repair, WC         -345.9 ps              -139.0 ps
+setup after setup repair        -307.3 ps              +1.2 ps
+hold endpoints at hold repair   2,816                  1,586
+hold after the first repair     -27.8 ps               -3.6 ps
+hold after the incremental route -46.6 ps              -5.3 ps
+setup at the end of the stage   -86.3 ps, 106 ep       -43.0 ps, 32 ep
+hold at the end of the stage    -60.4 ps, 159 ep       -5.3 ps, 38 ep
+worst hold on bank input pins   +15.8 ps               +57.6 ps
+pins over the slew limit        4                      8 (worst 349.9 ps)
+wire length                     1,345,401 um           1,336,697 um
+=============================== ====================== ======================
+
+Each stage-end figure is from a session that reads the stage's database and
+estimates the global routes (one corner of each kind loaded, WC and BC). No
+overflow was left. The second hold repair found only misses inside the 10 ps
+margin and resized 38 cells, so hold stays at -5.3 ps on the input registers
+of the ray port (``u_ray_in/ray[*]``), whose budget follows the tree. The
+earliest-register leads on the global routes were 28.1 to 52.6 ps.
+
+Setup had reached +1.2 ps after setup repair and fell to -43.0 ps by the end
+of the stage, through hold repair, legalization or the incremental route;
+which of them was not measured. The worst path runs from the realignment
+buffer's read pointer (``u_realign/read[5]``, a register behind three lag
+stages) through 700 ps of fanout buffering to the feature output registers
+(``u_feat_out/feat_data[158]``), and the grid's ``cfg_rdata`` and
+``u_marcher/sample_valid`` follow at -16.1 ps and less. A setup repair at the
+end of the hook, after the second hold repair, is the next change. TR13 went
+on to detailed routing at these figures.
+
 Not run
 -------
 

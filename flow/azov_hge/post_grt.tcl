@@ -22,7 +22,8 @@ macro_pins::release $collar
 # after detailed routing.
 set ::env(SLEW_MARGIN) 20
 repair_design_helper
-repair_timing_helper -setup -max_passes 4
+# Setup repair on these routes takes about a minute a pass; four passes left TR12c at -86.3 ps.
+repair_timing_helper -setup -max_passes 10
 # Setup repair leaves slew misses of its own (38 pins at SS on TR10's global route), so slew is repaired again.
 repair_design_helper
 macro_pins::strip fakeram_256x128
@@ -43,17 +44,28 @@ foreach bank [[ord::get_db_block] getInsts] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend read_nets [$iterm getNet] }
   }
 }
-foreach net $read_nets { $net setDoNotTouch 1 }
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-if {[catch {repair_timing_helper -hold -setup_margin 80 -max_buffer_percent 5} message]} {
-  utl::warn FLW 944 "hold repair stopped: $message"
+proc repair_hold_held {read_nets} {
+  foreach net $read_nets { $net setDoNotTouch 1 }
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+  if {[catch {repair_timing_helper -hold -setup_margin 80 -max_buffer_percent 5} message]} {
+    utl::warn FLW 944 "hold repair stopped: $message"
+  }
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+  foreach net $read_nets { $net setDoNotTouch 0 }
+  macro_pins::strip_read fakeram_256x128
+  detailed_placement
+  check_placement -verbose
 }
-set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-foreach net $read_nets { $net setDoNotTouch 0 }
-macro_pins::strip_read fakeram_256x128
-detailed_placement
-check_placement -verbose
+repair_hold_held $read_nets
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+
+# Repair hold once more on the routes that the new cells got. On TR12c the repair ended at -27.8 ps, and
+# legalization and the incremental route left -46.6 ps at partition input pins with over 500 ps of setup slack.
+estimate_parasitics -global_routing
+report_worst_slack -min
+global_route -start_incremental
+repair_hold_held $read_nets
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
 
 # report
 estimate_parasitics -global_routing
