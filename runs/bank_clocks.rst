@@ -235,6 +235,52 @@ stages) through 700 ps of fanout buffering to the feature output registers
 end of the hook, after the second hold repair, is the next change. TR13 went
 on to detailed routing at these figures.
 
+ECO on R7 (change phase only)
+-----------------------------
+
+``flow/hge_level/eco.tcl`` mends R7's listed misses on the routed database.
+It reads 5_3_fillcell.odb with the three corners' Liberty and the sign-off
+run's SS, TT and FF parasitics, times func and then shift, and makes the
+changes inside an incremental global route. Two details matter for the
+figures. The SEQ libraries are read from run-time copies without the ICG
+cells' ``when`` condition, since OpenSTA passes no clock edge through a gate
+whose enable is held and the shift mode would leave every gated register
+untimed. The 1,182 names with an escaped slash are matched to the
+parasitics' plain form for the session and put back before the write. A
+loaded net without parasitics stops the run.
+
+The change phase (6 min, 5.1 GB) made 21 threshold swaps (LVT to SLVT) in
+``u_window`` and ``u_blend``, one HB4 behind the ``scan_en`` port (22
+scan-enable pins), HB2 or HB1 cells behind ``scan_in[3]``, ``smp_pos[10]``
+and six more ``smp_pos`` ports and on two internal nets, and one BUFx4f
+ahead of ``scan_out_6__port_buffer/A``: 12 cells added and 24 nets to route,
+with cells moved at most 2.3 um and the macro rules kept. Its estimates,
+changed nets on placement parasitics and every other net on the sign-off
+extraction:
+
+============= ========= ============== ============== ============= =============
+Mode          Corner    Setup, R7      Setup, after   Hold, R7      Hold, after
+============= ========= ============== ============== ============= =============
+func, bist    WC        -21.3 ps       +8.9 ps        +9.1 ps       +15.9 ps
+func, bist    TC        +141.2 ps      +141.2 ps      +3.1 ps       +15.3 ps
+func, bist    BC        +191.4 ps      +191.4 ps      -2.9 ps       +8.2 ps
+shift         WC        +1,166.6 ps    +1,058.2 ps    -34.8 ps      +15.9 ps
+shift         TC        +1,981.9 ps    +1,912.7 ps    -30.5 ps      +15.3 ps
+shift         BC        +2,412.7 ps    +2,364.5 ps    -27.0 ps      +8.2 ps
+============= ========= ============== ============== ============= =============
+
+The session's setup at WC equals the sign-off figure. Its port-path hold
+reads 3 to 4 ps better than sign-off's, because it takes one reference
+register for the port budgets at all corners, so the hold goal (12 ps) sits
+4 ps above the trigger (8 ps).
+
+The route phase was not completed. The router's first iteration sweeps the
+whole block however few nets have guides: with 24 nets it held 10 to 12 GB
+at 10% of the first iteration, as R7's full route did, and every attempt
+was stopped before the memory that the top's detailed route needed ran
+out. Routing the change needs about 25 GB free and the machine to itself,
+and the ECO is not yet a stage of the make flow.
+
 Not run
 -------
 
