@@ -351,11 +351,11 @@ estimates. Placement figures use placement parasitics and ideal clocks.
      - ``bank_clocks.rst``
    * - TR13
      - ``azov_hge``
-     - global route, on R7 (second hold repair on the incremental routes)
-     - -43.0 (WC)
-     - -674.5
-     - -5.3 (ray port registers)
+     - routed and signed off (open), on R7 (second hold repair on the incremental routes)
+     - -50.0 (sign-off, SS); -43.0 (global route, WC)
+     - -434.5 (sign-off, SS)
+     - -36.8 (sign-off, FF); -26.5 (SS)
      - 0
-     - 
-     - 
+     - 0 after seven router iterations; sign-off DRC DRCRESULT
+     - 63,156 logic cells
      - ``bank_clocks.rst``

@@ -1,5 +1,5 @@
 Bank clocks and repair on the global routes (R7, TR12)
-=====================================================
+======================================================
 
 Both levels' hold misses at FF came mostly from the memory banks' clock pins.
 The bank input pins may take no hold cell, so the bank's clock must lead every
@@ -210,7 +210,7 @@ setup before repair, WC         -345.9 ps              -139.0 ps
 setup after setup repair        -307.3 ps              +1.2 ps
 hold endpoints at hold repair   2,816                  1,586
 hold after the first repair     -27.8 ps               -3.6 ps
-hold after the incremental route -46.6 ps              -5.3 ps
+hold after incremental route    -46.6 ps               -5.3 ps
 setup at the end of the stage   -86.3 ps, 106 ep       -43.0 ps, 32 ep
 hold at the end of the stage    -60.4 ps, 159 ep       -5.3 ps, 38 ep
 worst hold on bank input pins   +15.8 ps               +57.6 ps
@@ -281,10 +281,76 @@ was stopped before the memory that the top's detailed route needed ran
 out. Routing the change needs about 25 GB free and the machine to itself,
 and the ECO is not yet a stage of the make flow.
 
+TR13 routed and signed off
+--------------------------
+
+TR13's detailed route took 1 h 42 min on twelve threads, peaked at 38.8 GB
+and ended with no violation after seven iterations (23,556, 3,711, 2,611, 67,
+3, 3, 0), at 1,196,093 um of wire and 716,958 vias; the final stage took
+9 min. R7's sign-off run was repeated beside it, because the top's levels
+check reads the partition's run and the last full one had been judged
+against an outdated pending list; it came out OPEN with the same misses as
+R7 (26 checks passed, slack and electrical open). The top's full sign-off
+run on TR13 is OPEN: every check passes but slack, electrical and clocks,
+and levels follows the partition's open items.
+
+=================================== ============================= =============================
+Sign-off figure                     TR11 (on R6)                  TR13 (on R7)
+=================================== ============================= =============================
+setup, SS, func and bist            -53.7 ps, 16 endpoints        -50.0 ps, 24 endpoints
+hold, SS / TT / FF                  -79.2 / -62.8 / -102.8 ps     -26.5 / -18.7 / -36.8 ps
+hold endpoints, SS / TT / FF        509 / 716 / 1,499             26 / 16 / 276
+slew over 0.32 ns, SS / TT / FF     267 / 42 / 41 pins            25 / 7 / 4 pins
+clock slew over 60 ps, TT           17 pins, worst 156.9 ps       11 pins, worst 72.7 ps
+port skew at clk, SS                passes                        50.5 ps against 50 (1 register)
+IR drop, VDD / VSS                  1.27% / 1.48% (TR9)           1.27% / 1.29%
+=================================== ============================= =============================
+
+The worst setup misses end at the grid's ``cfg_rdata`` registers, from bank
+read data (bank 2 ``rdata[78]`` to ``cfg_rdata[14]``, -50.0 ps) and from the
+register file's ``access_index`` (-32.7 ps). The realignment buffer's read
+pointer to the feature output registers, -43.0 ps on the global routes, misses
+by 29.7 ps. The hold misses at
+SS and TT are scan inputs of grid collar registers, the lagged write
+registers, fed from spine registers. At FF they are partition input pins
+(``u_spine_out`` ``smp_pos[211]`` to ``u_level3`` ``smp_pos[31]``), the kind
+that the second hold repair on the global routes had mended and that
+detailed routing made up to 37 ps worse. The one port register over the
+skew limit is a feature output register (``feat_data[192]``), 50.5 ps ahead
+of the port registers' mean. The macro rules pass on TR13 (1,104 bank pins
+through one cell, all 1,024 read bits at a flip-flop, SLVT 11.5% of 63,156
+logic cells, utilization 72.8% at the floorplan and 74.0% routed), and
+``scripts/scan_shift top`` passes.
+
+``make flat-timing`` on TR13 with R7 (the six sessions took 7 to 9 min and
+up to 9.8 GB each) gives:
+
+=================================== ============================= =============================
+Flat figure                         TR11 with R6                  TR13 with R7
+=================================== ============================= =============================
+setup, SS, func and bist            -127.7 ps, 231 endpoints      -164.4 ps, 172 endpoints
+hold, SS                            -79.2 ps, 590 endpoints       -26.5 ps, 26 endpoints
+hold, FF                            -129.7 ps, 2,925 endpoints    -56.9 ps, 585 endpoints
+insertion, SS                       1,192.1 ps                    1,198.6 ps
+skew, SS                            506.5 ps                      564.9 ps
+macro input hold, FF, every mode    fails on 1,045 pins           passes on all 5,840 pins
+                                                                  (worst +48.7 ps)
+=================================== ============================= =============================
+
+Flat hold on every macro input pin at FF now passes in func, bist and shift,
+grid and partition banks alike, which closes the macro hold item. The flat
+setup misses are the configuration bus from ``u_spine_out`` to the
+partitions' ``cfg_wdata_q``, ``cfg_we_q`` and ``cfg_addr_q`` registers,
+worst into ``u_level7``, which the abstract's port budgets hide. The flat
+hold misses at FF are the same partition input paths as in the top's run,
+about 20 ps worse flat. Insertion and skew stay twice and five times their
+limits: the partition banks' clock pins arrive first (633.7 ps) and the
+lagged grid collar registers last.
+
 Not run
 -------
 
-The flat timing, flat clock and macro hold checks were not run on R7, since
-they need a top built on R7's abstract. No ECO stage exists yet for R7's last
-misses. CI in a fresh clone of commit ``be9af55`` passed its five tests in
+The partition ECO's route and the top's post-route ECO were not run, and no
+setup repair follows the second hold repair in the top's global-route hook
+yet. CI in a fresh clone of commit ``be9af55`` passed its five tests in
 1,362 s.
