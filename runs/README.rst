@@ -356,6 +356,6 @@ estimates. Placement figures use placement parasitics and ideal clocks.
      - -434.5 (sign-off, SS)
      - -36.8 (sign-off, FF); -26.5 (SS)
      - 0
-     - 0 after seven router iterations; sign-off DRC DRCRESULT
+     - 0 after seven router iterations; sign-off DRC passed on 630 of 3,150 windows
      - 63,156 logic cells
      - ``bank_clocks.rst``
