@@ -358,5 +358,7 @@ Not run
 
 The partition ECO's route and the top's post-route ECO were not run, and no
 setup repair follows the second hold repair in the top's global-route hook
-yet. CI in a fresh clone of commit ``be9af55`` passed its five tests in
-1,362 s.
+yet. The partition ECO's route was tried once more beside the top's
+sign-off run and was stopped by the kernel for memory in its first
+iteration. CI in a fresh clone of commit ``c738646`` passed its five tests
+in 1,265 s.
