@@ -21,14 +21,20 @@ AZOV_HGE_ROUTE_ORFS = $(AZOV_HGE_ORFS) NUM_CORES=12
 # stage inputs
 AZOV_HGE_CONFIG := flow/azov_hge/config.mk
 AZOV_HGE_SDC := constraints/azov_hge_func.sdc constraints/azov_hge_common.tcl
-AZOV_HGE_ABSTRACT := $(wildcard build/hge_level/abstract/hge_level.lef build/hge_level/abstract/hge_level_*.lib build/hge_level/abstract/hge_level_*.clock)
+AZOV_HGE_ABSTRACT := $(wildcard build/hge_level/abstract/hge_level.lef build/hge_level/abstract/hge_level_*.clock)
+AZOV_HGE_VIEWS := $(wildcard build/hge_level/abstract/hge_level_*.lib)
+AZOV_HGE_LEVEL_GDS := build/hge_level/results/asap7/hge_level/base/6_final.gds
 AZOV_HGE_RTL := $(filter-out rtl/hge_level.sv rtl/sram_256x64.sv rtl/lvl_%.sv,$(wildcard rtl/*.sv))
 
 # Each stage runs through scripts/stage_run, which compares the digest of its command and inputs with the
 # stage's stamp. A stage therefore reruns when an input's content changes, not when only its date does,
 # and every later stage follows because its input is the database that changed. A floorplan can come out
-# byte for byte the same on a new abstract, so every timing stage also lists the abstract's views.
+# byte for byte the same on a new abstract, so every timing stage also lists the abstract's LEF and clock
+# latencies. The partition's own ECO changes its timing views but not its outline, pins or clock tree, so
+# the top is placed and routed again only when those change; the top's ECO reads the latest views and
+# repairs against them, and the final stage merges the partition's latest GDS.
 .PHONY: azov_hge-synth azov_hge-floorplan azov_hge-place azov_hge-cts azov_hge-grt azov_hge-route azov_hge-finish
+.PHONY: azov_hge-eco-parasitics azov_hge-eco
 azov_hge-synth:
 	scripts/stage_run $(AZOV_HGE_STAMPS)/synth \
 	  '$(AZOV_HGE_ORFS) do-yosys-canonicalize do-yosys do-1_synth' \
@@ -67,10 +73,41 @@ azov_hge-route: azov_hge-grt
 	  '$(AZOV_HGE_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc' \
 	  $(AZOV_HGE_RESULTS)/5_1_grt.odb $(AZOV_HGE_SDC) $(AZOV_HGE_CONFIG) $(AZOV_HGE_ABSTRACT)
 
-azov_hge-finish: azov_hge-route
+# Routed-database ECO
+# The sign-off command extracts the parasitics of the routed database, and flow/azov_hge/eco.tcl repairs
+# the paths, slews and clock pins that miss at any corner in any mode and routes the changed nets. The
+# change and the route run as two sessions, so that the timing data is gone before the router starts; the
+# route needs the machine to itself, like the top's detailed route. A run of one check never passes the
+# whole sign-off, so the stage reads the parasitics check's own status.
+AZOV_HGE_ECO := $(AZOV_HGE_WORK)/eco
+AZOV_HGE_ECO_SPEF := $(AZOV_HGE_ECO)/signoff/parasitics
+AZOV_HGE_ECO_ORFS = $(AZOV_HGE_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/azov_hge/eco.tcl ECO_INPUT=5_route.odb \
+  ECO_SPEF_DIR=$(AZOV_HGE_ECO_SPEF)
+
+azov_hge-eco-parasitics: azov_hge-route
+	mkdir -p $(AZOV_HGE_ECO)
+	scripts/stage_run $(AZOV_HGE_STAMPS)/eco_parasitics \
+	  "sed -e 's|^odb = .*|odb = \"$(AZOV_HGE_RESULTS)/5_route.odb\"|' -e 's|^gds = .*|gds = \"$(AZOV_HGE_ECO)/none.gds\"|' \
+	  signoff/azov_hge.toml > $(AZOV_HGE_ECO)/azov_hge.toml && \
+	  { signoff run $(AZOV_HGE_ECO)/azov_hge.toml -j 4 --only parasitics --out $(AZOV_HGE_ECO)/signoff; true; } && \
+	  scripts/check_status $(AZOV_HGE_ECO)/signoff/report.json parasitics" \
+	  $(AZOV_HGE_RESULTS)/5_route.odb signoff/azov_hge.toml
+
+azov_hge-eco: azov_hge-eco-parasitics
+	scripts/stage_run $(AZOV_HGE_STAMPS)/eco \
+	  '$(AZOV_HGE_ECO_ORFS) ECO_PHASE=change RUN_LOG_NAME_STEM=5_4_eco_change && \
+	  $(AZOV_HGE_ECO_ORFS) ECO_PHASE=route RUN_LOG_NAME_STEM=5_4_eco_route' \
+	  $(AZOV_HGE_RESULTS)/5_route.odb $(AZOV_HGE_ECO_SPEF)/SS.spef $(AZOV_HGE_ECO_SPEF)/TT.spef \
+	  $(AZOV_HGE_ECO_SPEF)/FF.spef $(wildcard constraints/azov_hge_*.sdc) $(AZOV_HGE_SDC) $(AZOV_HGE_CONFIG) \
+	  $(AZOV_HGE_ABSTRACT) $(AZOV_HGE_VIEWS) flow/azov_hge/eco.tcl flow/common/macro_pins.tcl
+
+azov_hge-finish: azov_hge-eco
 	scripts/stage_run $(AZOV_HGE_STAMPS)/finish \
-	  '$(AZOV_HGE_ROUTE_ORFS) do-finish do-gds' \
-	  $(AZOV_HGE_RESULTS)/5_route.odb $(AZOV_HGE_SDC) $(AZOV_HGE_CONFIG) $(AZOV_HGE_ABSTRACT)
+	  'cp $(AZOV_HGE_RESULTS)/5_4_eco.odb $(AZOV_HGE_RESULTS)/6_1_fill.odb && \
+	  cp $(AZOV_HGE_RESULTS)/5_route.sdc $(AZOV_HGE_RESULTS)/6_1_fill.sdc && \
+	  $(AZOV_HGE_ROUTE_ORFS) do-6_final.sdc do-6_report do-gds' \
+	  $(AZOV_HGE_RESULTS)/5_4_eco.odb $(AZOV_HGE_SDC) $(AZOV_HGE_CONFIG) $(AZOV_HGE_ABSTRACT) $(AZOV_HGE_VIEWS) \
+	  $(AZOV_HGE_LEVEL_GDS)
 
 # floorplan and scan targets of the placed top
 .PHONY: azov_hge-check

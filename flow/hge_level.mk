@@ -37,6 +37,7 @@ define run_stage
 endef
 
 .PHONY: hge_level-synth hge_level-floorplan hge_level-place hge_level-cts hge_level-route hge_level-final
+.PHONY: hge_level-prefinal hge_level-eco-parasitics hge_level-eco
 .PHONY: hge_level-abstract hge_level-check
 
 hge_level-synth:
@@ -63,9 +64,43 @@ hge_level-route: hge_level-cts
 		$(LEVEL_RESULTS)/4_cts.odb $(LEVEL_SDC) $(LEVEL_CONFIG) \
 		$(LEVEL_HOOKS)/post_grt.tcl $(HGE_ROOT)/flow/azov_hge/collar_drive.tcl $(LEVEL_COMMON))
 
-hge_level-final: hge_level-route
-	$(call run_stage,final,$(LEVEL_ROUTE_ORFS) do-finish do-gds,$(LEVEL_RESULTS)/6_final.gds,\
+# Routed-database ECO
+# The routed block is finished once without GDS, and the sign-off command extracts its parasitics. The ECO
+# script reads them, swaps thresholds and adds cells where a path misses at any corner in any mode, and
+# routes the changed nets on the routed database (flow/hge_level/eco.tcl). Its result takes the place of the
+# fill stage's database, and the final stage writes the reports, views and GDS from it.
+LEVEL_ECO = $(LEVEL_BUILD)/eco
+LEVEL_ECO_SPEF = $(LEVEL_ECO)/signoff/parasitics
+LEVEL_ECO_ORFS = $(LEVEL_ROUTE_ORFS) run RUN_SCRIPT=$(LEVEL_HOOKS)/eco.tcl ECO_INPUT=5_route.odb \
+	ECO_SPEF_DIR=$(LEVEL_ECO_SPEF)
+
+hge_level-prefinal: hge_level-route
+	$(call run_stage,prefinal,$(LEVEL_ROUTE_ORFS) do-finish && mkdir -p $(LEVEL_ECO) && \
+		cp $(LEVEL_RESULTS)/6_final.odb $(LEVEL_ECO)/6_prefinal.odb,$(LEVEL_ECO)/6_prefinal.odb,\
 		$(LEVEL_RESULTS)/5_route.odb $(LEVEL_SDC) $(LEVEL_CONFIG))
+
+# A run of one check never passes the whole sign-off, so its status is read from the report of the check.
+hge_level-eco-parasitics: hge_level-prefinal
+	$(call run_stage,eco_parasitics,sed -e 's|^odb = .*|odb = \"$(LEVEL_ECO)/6_prefinal.odb\"|' \
+		-e 's|^gds = .*|gds = \"$(LEVEL_ECO)/6_prefinal.gds\"|' $(HGE_ROOT)/signoff/hge_level.toml \
+		> $(LEVEL_ECO)/hge_level.toml && cd $(HGE_ROOT) && \
+		{ signoff run $(LEVEL_ECO)/hge_level.toml -j 4 --only parasitics --out $(LEVEL_ECO)/signoff; true; } && \
+		$(HGE_ROOT)/scripts/check_status $(LEVEL_ECO)/signoff/report.json parasitics,$(LEVEL_ECO_SPEF)/SS.spef,\
+		$(LEVEL_ECO)/6_prefinal.odb $(HGE_ROOT)/signoff/hge_level.toml)
+
+# The change and the route run as two sessions, so that the timing data is gone before the router starts.
+hge_level-eco: hge_level-eco-parasitics
+	$(call run_stage,eco,$(LEVEL_ECO_ORFS) ECO_PHASE=change RUN_LOG_NAME_STEM=5_4_eco_change && \
+		$(LEVEL_ECO_ORFS) ECO_PHASE=route RUN_LOG_NAME_STEM=5_4_eco_route,$(LEVEL_RESULTS)/5_4_eco.odb,\
+		$(LEVEL_RESULTS)/5_route.odb $(LEVEL_ECO_SPEF)/SS.spef $(LEVEL_ECO_SPEF)/TT.spef $(LEVEL_ECO_SPEF)/FF.spef \
+		$(wildcard $(HGE_ROOT)/constraints/hge_level_*.sdc) $(LEVEL_SDC) $(LEVEL_CONFIG) $(LEVEL_HOOKS)/eco.tcl \
+		$(LEVEL_COMMON))
+
+hge_level-final: hge_level-eco
+	$(call run_stage,final,cp $(LEVEL_RESULTS)/5_4_eco.odb $(LEVEL_RESULTS)/6_1_fill.odb && \
+		cp $(LEVEL_RESULTS)/5_route.sdc $(LEVEL_RESULTS)/6_1_fill.sdc && \
+		$(LEVEL_ROUTE_ORFS) do-6_final.sdc do-6_report do-gds,$(LEVEL_RESULTS)/6_final.gds,\
+		$(LEVEL_RESULTS)/5_4_eco.odb $(LEVEL_SDC) $(LEVEL_CONFIG))
 
 # Each corner's view is written in a session of its own, from the latest database that exists.
 ABSTRACT_DIR = $(LEVEL_BUILD)/abstract

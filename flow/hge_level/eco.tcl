@@ -546,16 +546,64 @@ if {$phase eq "route"} {
 # The database keeps the first global route's guides of every net, and the router takes every net that
 # has guides for its own, so it would route the whole block again. The guides of the nets that kept
 # their wires are cleared, so that only the changed nets are routed.
+#
+# A net without guides is fixed for the router, so the wires of such nets beside a new cell could not
+# move, and spacing violations to the new pins on M1 and M2 stayed. The nets whose guides on M1 to
+# M3 come within ECO_RIPUP_UM of a pin of a changed net therefore lose their wires and keep their guides.
+# So do the clock nets: without guides, the router checks their wires against the rails under their
+# non-default rule and reports spacing violations that it then cannot mend.
+set units [$block getDbUnitsPerMicron]
+set ripup [expr {[info exists ::env(ECO_RIPUP_UM)] ? $::env(ECO_RIPUP_UM) : 2.0}]
+set margin [expr {round($ripup * $units)}]
+set ::bin [expr {5 * $units}]
+set ::windows [dict create]
 set guided 0
 foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    if {[$net getWire] ne "NULL"} {
-        $net clearGuides
-    } elseif {[llength [$net getGuides]]} {
-        incr guided
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || ![llength [$net getGuides]]} continue
+    incr guided
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        set window [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        lassign $window x0 y0 x1 y1
+        for {set bx [expr {$x0 / $::bin}]} {$bx <= $x1 / $::bin} {incr bx} {
+            for {set by [expr {$y0 / $::bin}]} {$by <= $y1 / $::bin} {incr by} {
+                dict lappend ::windows $bx,$by $window
+            }
+        }
     }
 }
-utl::info FLW 1236 "route: $guided nets with guides and no wires"
+proc near_change {net} {
+    foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getRoutingLevel] > 3} continue
+        set box [$guide getBox]
+        set gx0 [$box xMin]
+        set gy0 [$box yMin]
+        set gx1 [$box xMax]
+        set gy1 [$box yMax]
+        for {set bx [expr {$gx0 / $::bin}]} {$bx <= $gx1 / $::bin} {incr bx} {
+            for {set by [expr {$gy0 / $::bin}]} {$by <= $gy1 / $::bin} {incr by} {
+                if {![dict exists $::windows $bx,$by]} continue
+                foreach window [dict get $::windows $bx,$by] {
+                    lassign $window x0 y0 x1 y1
+                    if {$gx0 < $x1 && $gx1 > $x0 && $gy0 < $y1 && $gy1 > $y0} { return 1 }
+                }
+            }
+        }
+    }
+    return 0
+}
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[$net getNonDefaultRule] ne "NULL" || [near_change $net]} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    } else {
+        $net clearGuides
+    }
+}
+utl::info FLW 1236 "route: $guided nets with guides and no wires, $rerouted neighbouring nets routed again"
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -564,7 +612,8 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-lappend route_args -droute_end_iter 30 -verbose 1
+set end_iter [expr {[info exists ::env(ECO_END_ITER)] ? $::env(ECO_END_ITER) : 30}]
+lappend route_args -droute_end_iter $end_iter -drc_report_iter_step 1 -verbose 1
 log_cmd detailed_route {*}$route_args
 set violations [drt::detailed_route_num_drvs]
 if {$violations || ![design_is_routed]} {
