@@ -359,3 +359,13 @@ estimates. Placement figures use placement parasitics and ideal clocks.
      - 0 after seven router iterations; sign-off DRC passed on 630 of 3,150 windows
      - 63,156 logic cells
      - ``bank_clocks.rst``
+   * - R8
+     - ``hge_level``
+     - R7 with the routed-database ECO, GDS, sign-off PASS
+     - +8.9 (sign-off, SS)
+     - 0
+     - +7.9 (FF); +13.9 (TT); +15.8 (SS)
+     - 0
+     - 0 after 28 router iterations of the ECO route; sign-off DRC passed
+     - 8,654
+     - ``routed_eco.rst``

@@ -24,10 +24,10 @@ hge_level,core_area_um2,24506.7
 hge_level,die_area_um2,25205.3
 hge_level,excepted_endpoints,0
 hge_level,exceptions,3
-hge_level,hold_slack_ns,-0.038575
+hge_level,hold_slack_ns,0.007863
 hge_level,period_ns,1
 hge_level,power_mw,39.1514
-hge_level,setup_slack_ns,-0.021314
+hge_level,setup_slack_ns,0.008854
 hge_level,synth_cells,56879
 hge_level,timed_endpoints,45150
 hge_level,wire_length_um,488960

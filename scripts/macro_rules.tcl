@@ -55,8 +55,9 @@ proc driver {net} {
 }
 
 # Name the port behind a chain of buffers, or return empty
+# The bound only stops a loop: the partition's scan_en reaches its bank enables through 65 buffers.
 proc port_behind {net} {
-    for {set depth 0} {$depth < 64} {incr depth} {
+    for {set depth 0} {$depth < 1024} {incr depth} {
         set bterms [$net getBTerms]
         if {[llength $bterms]} { return [[lindex $bterms 0] getName] }
         set output [driver $net]
