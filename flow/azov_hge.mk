@@ -21,7 +21,8 @@ AZOV_HGE_ROUTE_ORFS = $(AZOV_HGE_ORFS) NUM_CORES=12
 # stage inputs
 AZOV_HGE_CONFIG := flow/azov_hge/config.mk
 AZOV_HGE_SDC := constraints/azov_hge_func.sdc constraints/azov_hge_common.tcl
-AZOV_HGE_ABSTRACT := $(wildcard build/hge_level/abstract/hge_level.lef build/hge_level/abstract/hge_level_*.clock)
+AZOV_HGE_LEF := $(wildcard build/hge_level/abstract/hge_level.lef)
+AZOV_HGE_ABSTRACT := $(AZOV_HGE_LEF) $(wildcard build/hge_level/abstract/hge_level_*.clock)
 AZOV_HGE_VIEWS := $(wildcard build/hge_level/abstract/hge_level_*.lib)
 AZOV_HGE_LEVEL_GDS := build/hge_level/results/asap7/hge_level/base/6_final.gds
 AZOV_HGE_RTL := $(filter-out rtl/hge_level.sv rtl/sram_256x64.sv rtl/lvl_%.sv,$(wildcard rtl/*.sv))
@@ -29,28 +30,28 @@ AZOV_HGE_RTL := $(filter-out rtl/hge_level.sv rtl/sram_256x64.sv rtl/lvl_%.sv,$(
 # Each stage runs through scripts/stage_run, which compares the digest of its command and inputs with the
 # stage's stamp. A stage therefore reruns when an input's content changes, not when only its date does,
 # and every later stage follows because its input is the database that changed. A floorplan can come out
-# byte for byte the same on a new abstract, so every timing stage also lists the abstract's LEF and clock
-# latencies. The partition's own ECO changes its timing views but not its outline, pins or clock tree, so
-# the top is placed and routed again only when those change; the top's ECO reads the latest views and
-# repairs against them, and the final stage merges the partition's latest GDS.
+# byte for byte the same on a new abstract, so every stage lists the abstract's LEF, and the tree and
+# later stages also its clock latencies, which only the trunk reads. The partition's own ECO changes its
+# timing views but not its outline or pins, so the top is placed again only when those change; the top's
+# ECO reads the latest views and repairs against them, and the final stage merges the partition's GDS.
 .PHONY: azov_hge-synth azov_hge-floorplan azov_hge-place azov_hge-cts azov_hge-grt azov_hge-route azov_hge-finish
 .PHONY: azov_hge-eco-parasitics azov_hge-eco
 azov_hge-synth:
 	scripts/stage_run $(AZOV_HGE_STAMPS)/synth \
 	  '$(AZOV_HGE_ORFS) do-yosys-canonicalize do-yosys do-1_synth' \
-	  $(AZOV_HGE_RTL) $(AZOV_HGE_SDC) $(AZOV_HGE_CONFIG) $(AZOV_HGE_ABSTRACT)
+	  $(AZOV_HGE_RTL) $(AZOV_HGE_SDC) $(AZOV_HGE_CONFIG) $(AZOV_HGE_LEF)
 
 azov_hge-floorplan: azov_hge-synth
 	scripts/stage_run $(AZOV_HGE_STAMPS)/floorplan \
 	  '$(AZOV_HGE_ORFS) do-floorplan' \
-	  $(AZOV_HGE_RESULTS)/1_synth.odb $(AZOV_HGE_SDC) $(AZOV_HGE_CONFIG) $(AZOV_HGE_ABSTRACT) \
+	  $(AZOV_HGE_RESULTS)/1_synth.odb $(AZOV_HGE_SDC) $(AZOV_HGE_CONFIG) $(AZOV_HGE_LEF) \
 	  flow/azov_hge/macro_place.tcl flow/azov_hge/pins.tcl flow/azov_hge/pdn.tcl flow/azov_hge/scan_swap.tcl \
 	  flow/common/macro_pins.tcl flow/common/scan.tcl
 
 azov_hge-place: azov_hge-floorplan
 	scripts/stage_run $(AZOV_HGE_STAMPS)/place \
 	  '$(AZOV_HGE_ORFS) do-place' \
-	  $(AZOV_HGE_RESULTS)/2_floorplan.odb $(AZOV_HGE_SDC) $(AZOV_HGE_CONFIG) $(AZOV_HGE_ABSTRACT) \
+	  $(AZOV_HGE_RESULTS)/2_floorplan.odb $(AZOV_HGE_SDC) $(AZOV_HGE_CONFIG) $(AZOV_HGE_LEF) \
 	  flow/azov_hge/scan_stitch.tcl flow/common/scan.tcl
 
 azov_hge-cts: azov_hge-place

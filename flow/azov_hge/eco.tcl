@@ -967,7 +967,10 @@ if {$phase eq "route"} {
 # So do the clock nets: without guides, the router checks their wires against the rails under their
 # non-default rule and reports spacing violations that it then cannot mend.
 set units [$block getDbUnitsPerMicron]
-set ripup [expr {[info exists ::env(ECO_RIPUP_UM)] ? $::env(ECO_RIPUP_UM) : 2.0}]
+# At the top the new cells lie all along the spine, and their neighbours came to 45,000 of 63,000 nets, so
+# here the neighbours are left out unless ECO_RIPUP_UM is set, and the later rounds take the nets of any
+# violation that stays.
+set ripup [expr {[info exists ::env(ECO_RIPUP_UM)] ? $::env(ECO_RIPUP_UM) : -1}]
 set margin [expr {round($ripup * $units)}]
 set ::bin [expr {5 * $units}]
 set ::windows [dict create]
@@ -975,8 +978,15 @@ set guided 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] ne "NULL" || ![llength [$net getGuides]]} continue
     incr guided
+    if {$ripup < 0} continue
     foreach iterm [$net getITerms] {
-        set box [[$iterm getInst] getBBox]
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            # A partition's outline would take in every channel beside it, so its pin's own box is used.
+            set box [$iterm getBBox]
+        } else {
+            set box [$inst getBBox]
+        }
         set window [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
             [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
         lassign $window x0 y0 x1 y1
