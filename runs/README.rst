@@ -369,3 +369,13 @@ estimates. Placement figures use placement parasitics and ideal clocks.
      - 0 after 28 router iterations of the ECO route; sign-off DRC passed
      - 8,654
      - ``routed_eco.rst``
+   * - TR14
+     - ``azov_hge``
+     - TR13 with the routed-database ECO on R8's views; change phase only, its route stopped at 28 violations
+     - +8.3 (estimate, WC)
+     - 
+     - +10.0 (estimate, every corner)
+     - 0
+     - not completed
+     - 
+     - ``routed_eco.rst``

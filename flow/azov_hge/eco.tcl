@@ -1047,7 +1047,9 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-set end_iter [expr {[info exists ::env(ECO_END_ITER)] ? $::env(ECO_END_ITER) : 30}]
+# The first round ends early: at the top its violations stopped falling after the fifth iteration, at
+# about four minutes an iteration, because they lay against wires that kept their place.
+set end_iter [expr {[info exists ::env(ECO_END_ITER)] ? $::env(ECO_END_ITER) : 6}]
 lappend route_args -drc_report_iter_step 1 -verbose 1
 
 # Route in rounds
