@@ -37,7 +37,11 @@ behind ``scan_en``, the others behind ``scan_in[3]``, eight ``smp_pos`` ports
 and two internal nets) and one BUFx4f ahead of the ``scan_out[6]`` port
 buffer. The route took 43 minutes at eight threads with a peak of 23.3 GB:
 24 changed nets, 166 clock nets and 1,111 neighbouring nets, from 3,109
-violations after the first iteration to none after 28.
+violations after the first iteration to none after 28. The stage had written
+its database when it stopped on an edit made to the script while it ran (the
+tool reads its script as it goes); the script was put back to the text that
+it started with, and the stage's stamp was written for that text rather than
+run a second time.
 
 =============================== ================================ ================================
 Sign-off figure                 R7                               R8
