@@ -1026,11 +1026,27 @@ proc guide_list {net} {
     }
     return $guides
 }
+# The nets listed in ECO_REROUTE_NETS lose their wires and keep their guides as well: scripts/drc_nets
+# lists the nets of the violations that an earlier route of the same change left, which lay against wires
+# that kept their place.
+set reroute [dict create]
+if {[info exists ::env(ECO_REROUTE_NETS)] && $::env(ECO_REROUTE_NETS) ne ""} {
+    set list [open $::env(ECO_REROUTE_NETS)]
+    set listed 0
+    foreach name [split [read $list] \n] {
+        if {$name eq "" || [string index $name 0] eq "#"} continue
+        incr listed
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set reroute $name 1 }
+    }
+    close $list
+    utl::info FLW 1325 "route: [dict size $reroute] of $listed listed nets found to route again"
+}
 set saved_guides [dict create]
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    if {[$net getNonDefaultRule] ne "NULL" || [near_change $net]} {
+    if {[$net getNonDefaultRule] ne "NULL" || [near_change $net] || [dict exists $reroute [$net getName]]} {
         odb::dbWire_destroy [$net getWire]
         incr rerouted
     } else {
@@ -1050,6 +1066,9 @@ append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 # The first round ends early: at the top its violations stopped falling after the fifth iteration, at
 # about four minutes an iteration, because they lay against wires that kept their place.
 set end_iter [expr {[info exists ::env(ECO_END_ITER)] ? $::env(ECO_END_ITER) : 6}]
+# A later round takes few nets, but each iteration still visits the whole die; it stops after
+# ECO_ROUND_ITER iterations.
+set round_iter [expr {[info exists ::env(ECO_ROUND_ITER)] ? $::env(ECO_ROUND_ITER) : 10}]
 lappend route_args -drc_report_iter_step 1 -verbose 1
 
 # Route in rounds
@@ -1058,9 +1077,11 @@ lappend route_args -drc_report_iter_step 1 -verbose 1
 # round's violations again, with their guides put back.
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 for {set round 1} {1} {incr round} {
-    log_cmd detailed_route {*}$route_args -droute_end_iter [expr {$round == 1 ? $end_iter : 30}]
+    log_cmd detailed_route {*}$route_args -droute_end_iter [expr {$round == 1 ? $end_iter : $round_iter}]
     set violations [drt::detailed_route_num_drvs]
     if {!$violations || $round == 3} break
+    # A database after each round with violations lets a later session look at them.
+    log_cmd write_db $::env(RESULTS_DIR)/5_4_eco_round$round.odb
 
     # Collect the nets of the violations
     set offenders [dict create]
