@@ -950,10 +950,19 @@ if {$phase eq "change"} {
 }
 }
 
+# ECO_RESUME_ROUND=N starts from the database that round N wrote and from its violation report
+# (ECO_RESUME_REPORT), so that a route stopped after a round goes on with the next.
+set resume [expr {[info exists ::env(ECO_RESUME_ROUND)] ? $::env(ECO_RESUME_ROUND) : 0}]
 if {$phase eq "route"} {
-    log_cmd read_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+    if {$resume} {
+        log_cmd read_db $::env(RESULTS_DIR)/5_4_eco_round$resume.odb
+    } else {
+        log_cmd read_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+    }
     set_thread_count $::env(NUM_CORES)
     set block [ord::get_db_block]
+} elseif {$resume} {
+    utl::error FLW 1327 "ECO_RESUME_ROUND needs ECO_PHASE route"
 }
 
 # Route the changed nets
@@ -1017,12 +1026,17 @@ proc near_change {net} {
     }
     return 0
 }
+# The layers are looked up by name in the session's own technology, so that guides read from another
+# database can be put back.
 proc guide_list {net} {
+    set tech [ord::get_db_tech]
     set guides {}
     foreach guide [$net getGuides] {
         set box [$guide getBox]
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-            [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+        set via [$guide getViaLayer]
+        if {$via ne "NULL"} { set via [$tech findLayer [$via getName]] }
+        lappend guides [list [$tech findLayer [[$guide getLayer] getName]] $via [$box xMin] [$box yMin] \
+            [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
     }
     return $guides
 }
@@ -1042,19 +1056,33 @@ if {[info exists ::env(ECO_REROUTE_NETS)] && $::env(ECO_REROUTE_NETS) ne ""} {
     close $list
     utl::info FLW 1325 "route: [dict size $reroute] of $listed listed nets found to route again"
 }
-set saved_guides [dict create]
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    if {[$net getNonDefaultRule] ne "NULL" || [near_change $net] || [dict exists $reroute [$net getName]]} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    } else {
+if {$resume} {
+    # The nets that kept their wires lost their guides in the first round; they are read back from the
+    # placed database.
+    set placed [odb::dbDatabase_create]
+    odb::read_db $placed $::env(RESULTS_DIR)/5_4_eco_placed.odb
+    set saved_guides [dict create]
+    foreach net [[[$placed getChip] getBlock] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || ![llength [$net getGuides]]} continue
         dict set saved_guides [$net getName] [guide_list $net]
-        $net clearGuides
     }
+    odb::dbDatabase_destroy $placed
+    utl::info FLW 1328 "route: resumed after round $resume, [dict size $saved_guides] nets' guides read back"
+} else {
+    set saved_guides [dict create]
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        if {[$net getNonDefaultRule] ne "NULL" || [near_change $net] || [dict exists $reroute [$net getName]]} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        } else {
+            dict set saved_guides [$net getName] [guide_list $net]
+            $net clearGuides
+        }
+    }
+    utl::info FLW 1319 "route: $guided nets with guides and no wires, $rerouted neighbouring nets routed again"
 }
-utl::info FLW 1319 "route: $guided nets with guides and no wires, $rerouted neighbouring nets routed again"
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -1069,6 +1097,7 @@ set end_iter [expr {[info exists ::env(ECO_END_ITER)] ? $::env(ECO_END_ITER) : 6
 # A later round takes few nets, but each iteration still visits the whole die; it stops after
 # ECO_ROUND_ITER iterations.
 set round_iter [expr {[info exists ::env(ECO_ROUND_ITER)] ? $::env(ECO_ROUND_ITER) : 10}]
+set marker_um [expr {[info exists ::env(ECO_MARKER_UM)] ? $::env(ECO_MARKER_UM) : 1.0}]
 lappend route_args -drc_report_iter_step 1 -verbose 1
 
 # Route in rounds
@@ -1076,25 +1105,82 @@ lappend route_args -drc_report_iter_step 1 -verbose 1
 # and the router may not move it. Each round after the first routes only the nets named in the last
 # round's violations again, with their guides put back.
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-for {set round 1} {1} {incr round} {
-    log_cmd detailed_route {*}$route_args -droute_end_iter [expr {$round == 1 ? $end_iter : $round_iter}]
-    set violations [drt::detailed_route_num_drvs]
-    if {!$violations || $round == 3} break
-    # A database after each round with violations lets a later session look at them.
-    log_cmd write_db $::env(RESULTS_DIR)/5_4_eco_round$round.odb
+for {set round [expr {max(1, $resume)}]} {1} {incr round} {
+    if {$round == $resume} {
+        set drc_report $::env(ECO_RESUME_REPORT)
+        set violations [regexp -all -line {^violation type:} [read [set file [open $drc_report]]]]
+        close $file
+    } else {
+        log_cmd detailed_route {*}$route_args -droute_end_iter [expr {$round == 1 ? $end_iter : $round_iter}]
+        set violations [drt::detailed_route_num_drvs]
+        set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+        if {!$violations || $round == 3} break
+        # A database and report after each round with violations let a later session go on from them.
+        log_cmd write_db $::env(RESULTS_DIR)/5_4_eco_round$round.odb
+        file copy -force $drc_report $::env(REPORTS_DIR)/5_4_eco_drc_round$round.rpt
+    }
 
     # Collect the nets of the violations
+    # A violation against a supply wire or a cell stays where the wires around it kept their place, so
+    # the nets whose saved guides on the violation's layer or the next ones come within ECO_MARKER_UM of
+    # it are routed again too.
     set offenders [dict create]
+    set windows {}
+    set fixed 0
     set report [open $drc_report]
     foreach line [split [read $report] \n] {
-        if {![regexp {^\s*srcs:} $line]} continue
-        foreach source [lrange [regexp -all -inline {\S+} $line] 1 end] {
-            if {![string match net:* $source]} continue
-            set net [$block findNet [string range $source 4 end]]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set offenders [$net getName] $net }
+        if {[regexp {^\s*srcs:} $line]} {
+            set fixed 0
+            foreach source [lrange [regexp -all -inline {\S+} $line] 1 end] {
+                if {![string match net:* $source]} {
+                    set fixed 1
+                    continue
+                }
+                set net [$block findNet [string range $source 4 end]]
+                if {$net eq "NULL"} continue
+                if {[$net isSpecial]} {
+                    set fixed 1
+                } else {
+                    dict set offenders [$net getName] $net
+                }
+            }
+        } elseif {$fixed && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+            $line -> x0 y0 x1 y1 layer_name]} {
+            set margin [expr {$marker_um * $units}]
+            set level [[[ord::get_db_tech] findLayer $layer_name] getRoutingLevel]
+            lappend windows [list [expr {round($x0 * $units - $margin)}] [expr {round($y0 * $units - $margin)}] \
+                [expr {round($x1 * $units + $margin)}] [expr {round($y1 * $units + $margin)}] $level]
+            set fixed 0
         }
     }
     close $report
+    set neighbours 0
+    if {[llength $windows]} {
+        dict for {name guides} $saved_guides {
+            if {[dict exists $offenders $name]} continue
+            set near 0
+            foreach entry $guides {
+                lassign $entry layer via gx0 gy0 gx1 gy1
+                set level [$layer getRoutingLevel]
+                foreach window $windows {
+                    lassign $window wx0 wy0 wx1 wy1 wlevel
+                    if {abs($level - $wlevel) <= 1 && $gx0 < $wx1 && $gx1 > $wx0 && $gy0 < $wy1 && $gy1 > $wy0} {
+                        set near 1
+                        break
+                    }
+                }
+                if {$near} break
+            }
+            if {$near} {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                    dict set offenders $name $net
+                    incr neighbours
+                }
+            }
+        }
+    }
+    utl::info FLW 1326 "route round [expr {$round + 1}]: [llength $windows] violations against fixed shapes, $neighbours neighbouring nets"
     if {![dict size $offenders]} break
     utl::info FLW 1323 "route round [expr {$round + 1}]: $violations violations, [dict size $offenders] nets routed again"
 
