@@ -1040,21 +1040,60 @@ proc guide_list {net} {
     }
     return $guides
 }
-# The nets listed in ECO_REROUTE_NETS lose their wires and keep their guides as well: scripts/drc_nets
-# lists the nets of the violations that an earlier route of the same change left, which lay against wires
-# that kept their place.
+# A violation against a supply wire or a cell stays where the wires around it keep their place, so the
+# nets whose guides on the violation's layer or the next ones come within ECO_MARKER_UM of its box are
+# routed again as well. A window is {x0 y0 x1 y1 level} in database units, margin included.
+set marker_um [expr {[info exists ::env(ECO_MARKER_UM)] ? $::env(ECO_MARKER_UM) : 1.0}]
+proc marker_window {layer_name x0 y0 x1 y1} {
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set margin [expr {$::marker_um * $units}]
+    set level [[[ord::get_db_tech] findLayer $layer_name] getRoutingLevel]
+    return [list [expr {round($x0 * $units - $margin)}] [expr {round($y0 * $units - $margin)}] \
+        [expr {round($x1 * $units + $margin)}] [expr {round($y1 * $units + $margin)}] $level]
+}
+proc near_windows {guides windows} {
+    foreach entry $guides {
+        lassign $entry layer via gx0 gy0 gx1 gy1
+        set level [$layer getRoutingLevel]
+        foreach window $windows {
+            lassign $window wx0 wy0 wx1 wy1 wlevel
+            if {abs($level - $wlevel) <= 1 && $gx0 < $wx1 && $gx1 > $wx0 && $gy0 < $wy1 && $gy1 > $wy0} { return 1 }
+        }
+    }
+    return 0
+}
+
+# The nets listed in ECO_REROUTE_NETS lose their wires and keep their guides as well, with the nets
+# around its windows: scripts/drc_nets lists the nets and the violations against fixed shapes that an
+# earlier route of the same change left.
 set reroute [dict create]
 if {[info exists ::env(ECO_REROUTE_NETS)] && $::env(ECO_REROUTE_NETS) ne ""} {
     set list [open $::env(ECO_REROUTE_NETS)]
     set listed 0
-    foreach name [split [read $list] \n] {
-        if {$name eq "" || [string index $name 0] eq "#"} continue
+    set windows {}
+    foreach line [split [read $list] \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        if {[string match "window *" $line]} {
+            lappend windows [marker_window {*}[lrange $line 1 end]]
+            continue
+        }
         incr listed
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set reroute $name 1 }
+        set net [$block findNet $line]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set reroute $line 1 }
     }
     close $list
-    utl::info FLW 1325 "route: [dict size $reroute] of $listed listed nets found to route again"
+    set around 0
+    if {[llength $windows] && !$resume} {
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $reroute [$net getName]]} continue
+            if {[near_windows [guide_list $net] $windows]} {
+                dict set reroute [$net getName] 1
+                incr around
+            }
+        }
+    }
+    utl::info FLW 1325 "route: [expr {[dict size $reroute] - $around}] of $listed listed nets found, and\
+        $around nets around [llength $windows] windows, to route again"
 }
 if {$resume} {
     # The nets that kept their wires lost their guides in the first round; they are read back from the
@@ -1097,7 +1136,6 @@ set end_iter [expr {[info exists ::env(ECO_END_ITER)] ? $::env(ECO_END_ITER) : 6
 # A later round takes few nets, but each iteration still visits the whole die; it stops after
 # ECO_ROUND_ITER iterations.
 set round_iter [expr {[info exists ::env(ECO_ROUND_ITER)] ? $::env(ECO_ROUND_ITER) : 10}]
-set marker_um [expr {[info exists ::env(ECO_MARKER_UM)] ? $::env(ECO_MARKER_UM) : 1.0}]
 lappend route_args -drc_report_iter_step 1 -verbose 1
 
 # Route in rounds
@@ -1120,10 +1158,7 @@ for {set round [expr {max(1, $resume)}]} {1} {incr round} {
         file copy -force $drc_report $::env(REPORTS_DIR)/5_4_eco_drc_round$round.rpt
     }
 
-    # Collect the nets of the violations
-    # A violation against a supply wire or a cell stays where the wires around it kept their place, so
-    # the nets whose saved guides on the violation's layer or the next ones come within ECO_MARKER_UM of
-    # it are routed again too.
+    # Collect the nets of the violations, and those around a violation against a fixed shape
     set offenders [dict create]
     set windows {}
     set fixed 0
@@ -1146,10 +1181,7 @@ for {set round [expr {max(1, $resume)}]} {1} {incr round} {
             }
         } elseif {$fixed && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
             $line -> x0 y0 x1 y1 layer_name]} {
-            set margin [expr {$marker_um * $units}]
-            set level [[[ord::get_db_tech] findLayer $layer_name] getRoutingLevel]
-            lappend windows [list [expr {round($x0 * $units - $margin)}] [expr {round($y0 * $units - $margin)}] \
-                [expr {round($x1 * $units + $margin)}] [expr {round($y1 * $units + $margin)}] $level]
+            lappend windows [marker_window $layer_name $x0 $y0 $x1 $y1]
             set fixed 0
         }
     }
@@ -1157,27 +1189,19 @@ for {set round [expr {max(1, $resume)}]} {1} {incr round} {
     set neighbours 0
     if {[llength $windows]} {
         dict for {name guides} $saved_guides {
-            if {[dict exists $offenders $name]} continue
-            set near 0
-            foreach entry $guides {
-                lassign $entry layer via gx0 gy0 gx1 gy1
-                set level [$layer getRoutingLevel]
-                foreach window $windows {
-                    lassign $window wx0 wy0 wx1 wy1 wlevel
-                    if {abs($level - $wlevel) <= 1 && $gx0 < $wx1 && $gx1 > $wx0 && $gy0 < $wy1 && $gy1 > $wy0} {
-                        set near 1
-                        break
-                    }
-                }
-                if {$near} break
+            if {[dict exists $offenders $name] || ![near_windows $guides $windows]} continue
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                dict set offenders $name $net
+                incr neighbours
             }
-            if {$near} {
-                set net [$block findNet $name]
-                if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                    dict set offenders $name $net
-                    incr neighbours
-                }
-            }
+        }
+    }
+    # A session that resumes routes the clock nets again as well: without guides, the router checks
+    # their wires against the rails under their non-default rule (1,300 violations when TR15 resumed).
+    if {$round == $resume} {
+        foreach net [$block getNets] {
+            if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} { dict set offenders [$net getName] $net }
         }
     }
     utl::info FLW 1326 "route round [expr {$round + 1}]: [llength $windows] violations against fixed shapes, $neighbours neighbouring nets"
