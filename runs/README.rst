@@ -379,3 +379,23 @@ estimates. Placement figures use placement parasitics and ideal clocks.
      - not completed
      - 
      - ``routed_eco.rst``
+   * - TR15
+     - ``azov_hge``
+     - TR14's change routed again with 39 listed nets; its first round (3 router violations) finished by hand and signed off (FAIL)
+     - met (sign-off, every corner)
+     - 0
+     - -4.4 (FF, 1 endpoint); met at SS and TT
+     - 0
+     - 3 router violations; sign-off DRC passed on 630 of 3,150 windows
+     - 64,139 logic cells
+     - ``routed_eco.rst``
+   * - TR16
+     - ``azov_hge``
+     - TR14's change routed again with 362 listed nets; the router stopped with an error in its third iteration
+     - 
+     - 
+     - 
+     - 0
+     - 682 after two iterations
+     - 
+     - ``routed_eco.rst``

@@ -1141,7 +1141,7 @@ lappend route_args -drc_report_iter_step 1 -verbose 1
 # Route in rounds
 # A violation against a wire that kept its place can stay to the end, because such a net has no guides
 # and the router may not move it. Each round after the first routes only the nets named in the last
-# round's violations again, with their guides put back.
+# round's violations again, with those around a violation against a fixed shape, their guides put back.
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 for {set round [expr {max(1, $resume)}]} {1} {incr round} {
     if {$round == $resume} {
