@@ -14,6 +14,7 @@
     "rtl/lvl_window.sv",
     "rtl/hge_level.sv",
     "rtl/sync_2ff.sv",
+    "rtl/sync_2ff_clr.sv",
     "rtl/sram_256x128.sv",
     "rtl/rst_sync.sv",
     "rtl/regport.sv",

@@ -97,9 +97,9 @@ set_input_delay -clock clk -max 0 [get_ports rst_n]
 set_input_delay -clock clk -min 0 [get_ports rst_n]
 set_input_delay -clock clk_reg -max 0 [get_ports rst_reg_n]
 set_input_delay -clock clk_reg -min 0 [get_ports rst_reg_n]
-# Each reset enters through a two-flop synchronizer, so its path is bounded to one core period instead of a cycle of its clock.
+# Each reset clears its two-flop synchronizer, so its path to the clear pins is bounded to one core period instead of a cycle of its clock.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}] $clk_period
-# The synchronizer takes a reset edge in any phase of its clock, so the reset pins have no hold check.
+# The synchronizer takes the rising edge of a reset in any phase of its clock, so the reset pins have no hold or removal check.
 set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
 
 # register port crossing

@@ -19,11 +19,11 @@ module rst_sync (
   logic reg_rst_q;
   logic reg_rst_sync;
 
-  // Core reset, stretched to eight cycles
-  sync_2ff u_core_sync (
+  // Core reset, asserted asynchronously by the pin, released through the synchronizer and stretched to
+  // eight cycles, so that any pulse resets, with or without a running clock
+  sync_2ff_clr u_core_sync (
     .clk(clk),
-    .rst(1'b0),
-    .d(rst_n),
+    .clr_n(rst_n),
     .q(rst_n_sync)
   );
 
@@ -41,11 +41,10 @@ module rst_sync (
 
   assign core_rst = test_mode ? !rst_n : core_rst_q;
 
-  // Register-domain reset, stretched to four cycles
-  sync_2ff u_reg_sync (
+  // Register-domain reset, asserted and released the same way, stretched to four cycles
+  sync_2ff_clr u_reg_sync (
     .clk(clk_reg),
-    .rst(1'b0),
-    .d(rst_reg_n),
+    .clr_n(rst_reg_n),
     .q(rst_reg_n_sync)
   );
 

@@ -16,6 +16,10 @@ INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOP = re.compile(r"^SDFH\w*_ASAP7_75t_(R|L|SL)$")
 PLAIN_FLOP = re.compile(r"^(DFF|SDFL|DHL|DLL)\w*_ASAP7_75t_(R|L|SL)$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_(R|L|SL)$")
+# The kit has no scan flop with an asynchronous clear, so the two reset synchronizers stay off the chains.
+CLEAR_FLOP = re.compile(r"^DFFASRHQN\w*_ASAP7_75t_(R|L|SL)$")
+RESET_SYNC = re.compile(r"u_rst_sync[./]u_(core|reg)_sync[./](meta|q)\b")
+RESET_SYNC_FLOPS = 4
 BINARY_ZERO = "'b0"
 
 
@@ -464,13 +468,17 @@ def trace(module, cells, partitions=None):
 
     loose = []
     plain = []
+    reset_sync = []
     for index, (cell, name, _) in enumerate(module.instances):
         if SCAN_FLOP.match(cell) and index not in visited:
             loose.append(name)
+        elif CLEAR_FLOP.match(cell) and RESET_SYNC.search(name):
+            reset_sync.append(name)
         elif PLAIN_FLOP.match(cell):
             plain.append(name)
     partition_cells = [cell for cell, _, _ in module.instances if cell in (partitions or {})]
-    return {"chains": chains, "loose": loose, "plain": plain, "partition_cells": partition_cells}
+    return {"chains": chains, "loose": loose, "plain": plain, "reset_sync": reset_sync,
+            "partition_cells": partition_cells}
 
 
 def package_value(path, name):
@@ -535,11 +543,15 @@ def write_bench(directory, module, chains):
         handle.write(f"{module.name} dut (\n" + ",\n".join(connections) + "\n);\n")
 
 
-def report(label, result, expected, out):
+def report(label, result, expected, out, reset_sync=0):
     chains = result["chains"]
     faults = []
     if len(chains) != expected:
         faults.append(f"{label}: {len(chains)} chains, expected {expected}")
+    if len(result["reset_sync"]) != reset_sync:
+        faults.append(f"{label}: {len(result['reset_sync'])} reset synchronizer flops off the chains, expected {reset_sync}")
+    elif reset_sync:
+        out.write(f"{label}: {reset_sync} reset synchronizer flops with asynchronous clear, off the chains\n")
     for scan_in, chain in chains.items():
         inversions = chain["flop_inversions"] + chain["buffer_inversions"]
         clocks = ",".join(sorted(chain["clocks"])) or "-"
@@ -598,7 +610,7 @@ def main():
         print(f"scan_trace: tracing {top_name}", flush=True)
         result = trace(top, cells, partitions)
         expected = all_chains if args.partition else level_chains
-        faults += report(top_name, result, expected, summary)
+        faults += report(top_name, result, expected, summary, RESET_SYNC_FLOPS if args.partition else 0)
         if args.partition and len(result["partition_cells"]) != levels:
             faults.append(f"azov_hge: {len(result['partition_cells'])} partition instances, expected {levels}")
         renamed = rename_collisions(args.netlist, os.path.join(args.out, f"{top_name}.v"), top)

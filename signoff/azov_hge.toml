@@ -91,14 +91,14 @@ load_ff = 4.0
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_rst_sync.u_core_sync.meta"]
-reason = "core reset pin, asserted asynchronously and released through a two-stage synchronizer on clk"
+to = ["u_rst_sync.u_core_sync.meta", "u_rst_sync.u_core_sync.q"]
+reason = "core reset pin, which clears both stages of a two-stage synchronizer on clk asynchronously; the reset is released through the synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_reg_n"]
-to = ["u_rst_sync.u_reg_sync.meta"]
-reason = "register-port reset pin, asserted asynchronously and released through a two-stage synchronizer on clk_reg"
+to = ["u_rst_sync.u_reg_sync.meta", "u_rst_sync.u_reg_sync.q"]
+reason = "register-port reset pin, which clears both stages of a two-stage synchronizer on clk_reg asynchronously; the reset is released through the synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -7,6 +7,7 @@ module azov_hge_tb;
   import hge_tb_pkg::*;
 
   localparam int GRACE = 5;
+  localparam int RESET_EDGES = 3;
   localparam int REG_TIMEOUT = 400;
 
   // clocks and ports
@@ -57,12 +58,15 @@ module azov_hge_tb;
     .scan_out(scan_out)
   );
 
-  // clocks
+  // clocks, with clk held low from its next fall while clk_stopped is set
+  bit clk_stopped = 1'b0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
-      clk = ~clk;
+      if (!clk_stopped || clk)
+        clk = ~clk;
     end
   end
 
@@ -122,6 +126,9 @@ module azov_hge_tb;
   int core_resets = 0;
   longint reset_edge = -100;
   bit reset_low = 1'b0;
+  bit reset_fell = 1'b0;
+  int reset_low_from = 0;
+  int reset_low_worst = 0;
 
   // ray source, expected samples and feature port policy
   ray_t ray_q [$];
@@ -172,19 +179,38 @@ module azov_hge_tb;
     return text;
   endfunction
 
+  // catch every fall of the core reset pin, even one between two clock edges
+  always @(negedge rst_n)
+    reset_fell = 1'b1;
+
   // core cycle: reset, ray port, feature port
   always @(posedge clk) begin
     bit in_grace;
     cycle = cycle + 1;
 
-    // follow the core reset as the design samples it
-    if (!rst_n && !reset_low) begin
+    // start the reset at the first edge after the fall of rst_n
+    if (reset_fell || !rst_n && !reset_low) begin
       reset_edge = cycle;
+      reset_low_from = 0;
       checking = 1'b1;
     end
-    reset_low = !rst_n;
+    reset_low = !rst_n || reset_fell;
+    reset_fell = 1'b0;
     in_grace = cycle >= reset_edge && cycle <= reset_edge + GRACE;
+
+    // Count the edges from the fall until ray_ready and feat_valid are low. A level seen at edge k was
+    // driven before it, so the outputs are low from edge k at the earliest. The first reset of a run is
+    // left out because gate-level flip-flops start at random.
+    if (cycle >= reset_edge && cycle <= reset_edge + GRACE + 1 && (ray_ready || feat_valid))
+      reset_low_from = int'(cycle - reset_edge) + 1;
     if (cycle == reset_edge + GRACE + 1) begin
+      if (checking && core_resets > 0 && reset_low_from > RESET_EDGES)
+        fail($sformatf("ray_ready or feat_valid high after clk edge %0d from the fall of rst_n", RESET_EDGES));
+      else if (checking && reset_low_from > 0)
+        $display("%s: ray_ready and feat_valid low from clk edge %0d after the fall of rst_n", test_name,
+                 reset_low_from);
+      if (reset_low_from > reset_low_worst)
+        reset_low_worst = reset_low_from;
       expected_q.delete();
       accept_q.delete();
       latency_q.delete();
@@ -263,15 +289,24 @@ module azov_hge_tb;
   bit reg_checking = 1'b0;
   longint reg_reset_edge = -100;
   bit reg_reset_low = 1'b0;
+  bit reg_reset_fell = 1'b0;
+  int reg_resets = 0;
   longint reg_cycle = 0;
+
+  // catch every fall of rst_reg_n, even one between two clk_reg edges
+  always @(negedge rst_reg_n) begin
+    reg_reset_fell = 1'b1;
+    reg_resets++;
+  end
 
   always @(posedge clk_reg) begin
     reg_cycle = reg_cycle + 1;
-    if (!rst_reg_n && !reg_reset_low) begin
+    if (reg_reset_fell || !rst_reg_n && !reg_reset_low) begin
       reg_reset_edge = reg_cycle;
       reg_checking = 1'b1;
     end
-    reg_reset_low = !rst_reg_n;
+    reg_reset_low = !rst_reg_n || reg_reset_fell;
+    reg_reset_fell = 1'b0;
     if (reg_checking && reg_cycle > reg_reset_edge + GRACE && !reg_busy && reg_ack)
       fail("reg_ack high with no request");
   end
@@ -285,6 +320,7 @@ module azov_hge_tb;
   task automatic handshake(input bit we, input logic [23:0] addr, input logic [31:0] wdata,
                            output logic [31:0] rdata, output bit done);
     int waited;
+    int resets;
     done = 1'b0;
     rdata = '0;
 
@@ -308,6 +344,7 @@ module azov_hge_tb;
     reg_wdata = wdata;
     reg_req = 1'b1;
     reg_pushed_at_request = pushed;
+    resets = reg_resets;
     -> reg_request_raised;
 
     // wait for the acknowledge, which needs both synchronizers
@@ -317,7 +354,7 @@ module azov_hge_tb;
       waited++;
       if (waited <= 2 && reg_ack && rst_reg_n)
         fail($sformatf("reg_ack high %0d clk_reg edges after the request to %06x", waited, addr));
-      if (!rst_reg_n) begin
+      if (!rst_reg_n || reg_resets != resets) begin
         @(negedge clk_reg);
         reg_req = 1'b0;
         reg_busy = 1'b0;
@@ -346,7 +383,7 @@ module azov_hge_tb;
     waited = 0;
     while (1) begin
       @(posedge clk_reg);
-      if (!rst_reg_n)
+      if (!rst_reg_n || reg_resets != resets)
         break;
       if (!reg_ack)
         break;
@@ -1341,11 +1378,16 @@ module azov_hge_tb;
     core_reset_pulse(3.5);
     repeat (GRACE + 2) @(posedge clk);
     wait_idle();
-    status_expect(32'h21, "STATUS after a core reset");
-    reg_expect(ADDR_BIST_GRID, 32'h0, "BIST_GRID after a core reset");
-    reg_expect(ADDR_BIST_LO, 32'h0, "BIST_LO after a core reset");
-    reg_expect(ADDR_BIST_HI, 32'h0, "BIST_HI after a core reset");
-    reg_expect(ADDR_CTRL, 32'h1, "CTRL after a core reset");
+    bist_reset_expect("a core reset");
+  endtask
+
+  // check STATUS, the fail registers and CTRL after a core reset
+  task automatic bist_reset_expect(string what);
+    status_expect(32'h21, {"STATUS after ", what});
+    reg_expect(ADDR_BIST_GRID, 32'h0, {"BIST_GRID after ", what});
+    reg_expect(ADDR_BIST_LO, 32'h0, {"BIST_LO after ", what});
+    reg_expect(ADDR_BIST_HI, 32'h0, {"BIST_HI after ", what});
+    reg_expect(ADDR_CTRL, 32'h1, {"CTRL after ", what});
   endtask
 
   // drop rst_n for width ns at a phase away from the clock edge
@@ -1362,20 +1404,51 @@ module azov_hge_tb;
     rst_n = 1'b1;
   endtask
 
+  // drop rst_n for width ns, strictly between two rising clk edges
+  task automatic core_reset_between_edges(real width);
+    real offset;
+    realtime edge_time;
+    @(posedge clk);
+    edge_time = $realtime;
+    offset = 0.03 + real'($urandom_range(1000)) / 1000.0 * (period_ns - 0.06 - width);
+    #(offset);
+    rst_n = 1'b0;
+    #(width);
+    rst_n = 1'b1;
+    if ($realtime - edge_time > period_ns - 0.029)
+      fail($sformatf("pulse of %0.3f ns at %0.3f ns after an edge reaches the next edge", width, offset));
+  endtask
+
+  // drop rst_n for width ns while clk is held low
+  task automatic core_reset_clock_stopped(real width);
+    @(negedge clk);
+    clk_stopped = 1'b1;
+    #(2.3 * period_ns);
+    rst_n = 1'b0;
+    #(width);
+    rst_n = 1'b1;
+    #(2.3 * period_ns);
+    clk_stopped = 1'b0;
+  endtask
+
   task automatic reload_and_resume();
     load_workload_resolutions();
     set_pause(1'b0);
   endtask
+
+  // placement of a core reset pulse
+  typedef enum {PULSE_OFF_EDGE, PULSE_BETWEEN_EDGES, PULSE_CLOCK_STOPPED} pulse_t;
 
   // core reset alone: pulses in mid-traffic, around accesses and during BIST
   task automatic test_core_reset();
     ray_t rays [$];
     int budget [LEVELS];
     real widths [$];
+    pulse_t placements [$];
     logic [31:0] data;
+    logic [31:0] status;
     int level;
     int h;
-    int resets;
 
     $display("core_reset: loading");
     load_workload_resolutions();
@@ -1389,43 +1462,50 @@ module azov_hge_tb;
     table_write(level, h, 16'($urandom));
     set_pause(1'b0);
 
-    widths = '{0.5, 1.5, 2.5, 12.0};
+    // every pulse resets, wherever it falls
+    widths = '{0.5, 1.5, 2.5, 12.0, 0.05, 0.9, real'($urandom_range(50, 900)) / 1000.0,
+               real'($urandom_range(50, 900)) / 1000.0, real'($urandom_range(50, 900)) / 1000.0};
+    placements = '{PULSE_OFF_EDGE, PULSE_OFF_EDGE, PULSE_OFF_EDGE, PULSE_OFF_EDGE, PULSE_BETWEEN_EDGES,
+                   PULSE_BETWEEN_EDGES, PULSE_BETWEEN_EDGES, PULSE_BETWEEN_EDGES, PULSE_CLOCK_STOPPED};
     foreach (widths[n]) begin
-      $display("core_reset: pulse of %0.1f ns in mid-traffic", widths[n]);
+      int outstanding;
+      case (placements[n])
+        PULSE_OFF_EDGE: $display("core_reset: pulse of %0.1f ns in mid-traffic", widths[n]);
+        PULSE_BETWEEN_EDGES:
+          $display("core_reset: pulse of %0d ps between two clk edges in mid-traffic", int'(widths[n] * 1000.0));
+        PULSE_CLOCK_STOPPED:
+          $display("core_reset: pulse of %0d ps with clk stopped in mid-traffic", int'(widths[n] * 1000.0));
+      endcase
       rays.delete();
-      for (int r = 0; r < 2; r++)
+      for (int r = 0; r < 4; r++)
         rays.push_back(workload_ray(1000 + 10 * n + r));
       send(rays);
-      repeat ($urandom_range(60, 250)) @(posedge clk);
+      repeat ($urandom_range(20, 100)) @(posedge clk);
       refused(1'b0, table_address(level, h), $urandom, "table read in traffic");
-      resets = core_resets;
-      core_reset_pulse(widths[n]);
+      outstanding = expected_q.size();
+      if (outstanding == 0)
+        fail("no sample in flight at the pulse");
+      case (placements[n])
+        PULSE_OFF_EDGE: core_reset_pulse(widths[n]);
+        PULSE_BETWEEN_EDGES: core_reset_between_edges(widths[n]);
+        PULSE_CLOCK_STOPPED: core_reset_clock_stopped(widths[n]);
+      endcase
 
       // offer a ray and raise a table read in the first cycle after
       @(negedge clk);
       ray_q.push_front(workload_ray(2000 + n));
       reg_read(table_address(level, h), data);
       repeat (GRACE + 2) @(posedge clk);
-      if (core_resets == resets && reg_popped_at_ack >= reg_pushed_at_request)
-        fail("traffic ended before the read after a missed pulse");
-      if (core_resets != resets) begin
-        $display("core_reset: the pulse reset the core");
-        if (data !== {16'h0, table_model[level][h]})
-          fail($sformatf("table read across a core reset gave %08x, expected %04x", data, table_model[level][h]));
-        reg_expect(ADDR_CTRL, 32'h1, "CTRL after a core reset");
-        wait_idle();
-        status_expect(32'h21, "STATUS after a core reset");
-        for (int k = 0; k < LEVELS; k++)
-          res_check(k);
-        table_check(level, h);
-        reload_and_resume();
-      end else begin
-        $display("core_reset: the pulse fell between clock edges");
-        if (data !== 32'h0)
-          fail($sformatf("table read in traffic gave %08x", data));
-        error_model = 1'b1;
-        reg_expect(ADDR_CTRL, 32'h0, "CTRL after a missed pulse");
-      end
+      $display("core_reset: %0d samples were in flight at the pulse", outstanding);
+      if (data !== {16'h0, table_model[level][h]})
+        fail($sformatf("table read across a core reset gave %08x, expected %04x", data, table_model[level][h]));
+      reg_expect(ADDR_CTRL, 32'h1, "CTRL after a core reset");
+      wait_idle();
+      status_expect(32'h21, "STATUS after a core reset");
+      for (int k = 0; k < LEVELS; k++)
+        res_check(k);
+      table_check(level, h);
+      reload_and_resume();
       drain(20000);
       reg_write(ADDR_STATUS, 32'h2);
       error_model = 1'b0;
@@ -1484,6 +1564,27 @@ module azov_hge_tb;
       wait_idle();
     end
 
+    // Make every macro fail while BIST runs, so the abort has fail bits to clear. The stuck bit is
+    // removed before the reads because the aborted BIST leaves the macros undefined anyway.
+    $display("core_reset: pulse between two clk edges during BIST, every macro failing");
+    bist_closed = 1'b1;
+    fault_bit = $urandom_range(63);
+    fault_value = 1'($urandom_range(1));
+    fault_every = 1'b1;
+    fault_enable = 1'b1;
+    reg_write(ADDR_CTRL, 32'h3);
+    status = '0;
+    for (int n = 0; n < 400 && !status[4]; n++)
+      status_read(status);
+    if (status[2] !== 1'b1 || status[4] !== 1'b1)
+      fail($sformatf("STATUS %08x before the pulse, expected bist_busy and bist_fail", status));
+    core_reset_between_edges(real'($urandom_range(50, 900)) / 1000.0);
+    fault_enable = 1'b0;
+    fault_every = 1'b0;
+    repeat (GRACE + 2) @(posedge clk);
+    wait_idle();
+    bist_reset_expect("a pulse between clk edges during BIST");
+
     $display("core_reset: reset during BIST");
     bist_closed = 1'b1;
     reg_write(ADDR_CTRL, 32'h3);
@@ -1506,6 +1607,97 @@ module azov_hge_tb;
     set_pause(1'b0);
     send(rays);
     drain(20000);
+    $display("core_reset: ray_ready and feat_valid low from clk edge %0d after the fall of rst_n at worst",
+             reset_low_worst);
+  endtask
+
+  int reg_low_worst = 0;
+
+  // Keep a STATUS read requested after its acknowledge and pulse rst_reg_n between two clk_reg edges.
+  // The old acknowledge must be gone from the third to the fifth edge after the fall, and the held
+  // request is then taken as a new access once the stretched reset ends, so it is acknowledged again.
+  task automatic reg_reset_held_read(real width, logic [31:0] expected);
+    int waited;
+    int last_high;
+    int again;
+    bit was_low;
+
+    // raise the read once the host is idle
+    wait (request_q.size() == 0 && !reg_busy);
+    @(negedge clk_reg);
+    reg_busy = 1'b1;
+    reg_addr = ADDR_STATUS;
+    reg_we = 1'b0;
+    reg_wdata = $urandom;
+    reg_req = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge clk_reg);
+      waited++;
+      if (waited > REG_TIMEOUT) begin
+        fail("no reg_ack for the held STATUS read");
+        reg_req = 1'b0;
+        reg_busy = 1'b0;
+        return;
+      end
+    end while (!reg_ack);
+    if (reg_rdata !== expected)
+      fail($sformatf("held STATUS read gave %08x, expected %08x", reg_rdata, expected));
+
+    // pulse 200 ps after the next edge, ending at least 400 ps before the one after
+    @(posedge clk_reg);
+    #0.2;
+    rst_reg_n = 1'b0;
+    #(width);
+    rst_reg_n = 1'b1;
+
+    // sample reg_ack after each of the first five edges after the fall
+    last_high = 0;
+    for (int k = 1; k <= 5; k++) begin
+      @(posedge clk_reg);
+      @(negedge clk_reg);
+      if (reg_ack)
+        last_high = k;
+    end
+    if (last_high >= RESET_EDGES)
+      fail($sformatf("reg_ack high after clk_reg edge %0d from a %0d ps pulse of rst_reg_n", last_high,
+                     int'(width * 1000.0)));
+    if (last_high + 1 > reg_low_worst)
+      reg_low_worst = last_high + 1;
+
+    // hold the request until it is acknowledged again
+    again = 0;
+    was_low = last_high < 5;
+    for (int k = 6; k <= 40 && again == 0; k++) begin
+      @(posedge clk_reg);
+      @(negedge clk_reg);
+      if (!reg_ack) begin
+        was_low = 1'b1;
+      end else if (was_low) begin
+        again = k;
+        if (reg_rdata !== expected)
+          fail($sformatf("held STATUS read acknowledged again with %08x, expected %08x", reg_rdata, expected));
+      end
+    end
+    if (again == 0)
+      fail($sformatf("STATUS read held across a %0d ps pulse of rst_reg_n not acknowledged again",
+                     int'(width * 1000.0)));
+    if (last_high < 5)
+      $display("reg_reset: %0d ps pulse, reg_ack low from clk_reg edge %0d, up again at edge %0d for the held read",
+               int'(width * 1000.0), last_high + 1, again);
+
+    // end the handshake
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(posedge clk_reg);
+      waited++;
+      if (waited > REG_TIMEOUT) begin
+        fail("reg_ack stuck high after the held read fell");
+        break;
+      end
+    end while (reg_ack);
+    reg_busy = 1'b0;
   endtask
 
   // register reset alone: around an access at every clk offset, and in mid-traffic
@@ -1558,6 +1750,15 @@ module azov_hge_tb;
     repeat (100) @(posedge clk);
     table_check(level, h);
     status_expect(32'h29, "STATUS after register resets");
+
+    $display("reg_reset: rst_reg_n between two clk_reg edges with an acknowledged read held");
+    reg_reset_held_read(0.1, 32'h29);
+    reg_reset_held_read(reg_period_ns - 0.6, 32'h29);
+    for (int n = 0; n < 4; n++)
+      reg_reset_held_read(real'($urandom_range(100, int'(reg_period_ns * 1000.0) - 600)) / 1000.0, 32'h29);
+    $display("reg_reset: reg_ack low from clk_reg edge %0d after the fall of rst_reg_n at worst", reg_low_worst);
+    reg_expect(ADDR_CTRL, 32'h1, "CTRL after register resets between edges");
+    status_expect(32'h29, "STATUS after register resets between edges");
 
     $display("reg_reset: rst_reg_n in mid-traffic");
     rays.delete();
