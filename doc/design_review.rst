@@ -85,9 +85,13 @@ First review
        return spine, which reach a restarted top.
      - medium
      - Every core reset is stretched to at least 8 cycles and the ray port
-       stays closed until every partition has left reset.
-     - Top run ``test=core_reset`` (pulses of 0.5, 1.5 and 2.5 ns in
-       traffic); partition run ``test=reset``.
+       stays closed until every partition has left reset. The pin clears its
+       synchronizer asynchronously, so a pulse between two clock edges, or
+       while the clock is stopped, resets too.
+     - Top run ``test=core_reset`` (pulses of 0.5, 1.5, 2.5 and 12 ns, of 50
+       to 900 ps between two clock edges and one with ``clk`` stopped, each in
+       traffic, and one between two edges during BIST); partition run
+       ``test=reset``.
    * - R9
      - 380 + 190 ps of insertion reads 598 ps with the 5% derate, and the
        skew budget had no room for OCV.
@@ -150,5 +154,7 @@ Second review
      - medium
      - The register reset is stretched to at least four ``clk_reg`` cycles,
        and the core's side of the handshake is reset from that stretched
-       signal.
-     - Top run ``test=reg_reset``.
+       signal. The pin clears its synchronizer asynchronously, so a pulse
+       between two ``clk_reg`` edges resets too.
+     - Top run ``test=reg_reset`` (pulses of 0.1 to 4.4 ns between two
+       ``clk_reg`` edges while a read is held).

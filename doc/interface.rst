@@ -32,7 +32,9 @@ Port            Dir Width Meaning
 ``reg_ack``     out 1     access done (level)
 ``reg_rdata``   out 32    read data, valid while ``reg_ack`` is high
 ``scan_en``     in  1     shift enable
-``test_mode``   in  1     clock gates open, resets from the pins
+``test_mode``   in  1     clock gates open, resets from the pins. Hold it
+                          low in functional operation, since with it high
+                          the function is undefined
 ``scan_in``     in  N     one input a chain
 ``scan_out``    out N     one output a chain
 =============== === ===== =====================================================
@@ -45,7 +47,8 @@ stitched after placement.
 
 A transfer takes place on a rising edge of ``clk`` at which valid and ready are
 both high. A valid is never withdrawn, and its data never changes, until the
-transfer. ``ray_ready`` may rise and fall without a ray offered.
+transfer. ``ray_ready`` may rise and fall without a ray offered. It accepts at
+most one ray every two cycles.
 
 Ray fields
 ~~~~~~~~~~
@@ -94,7 +97,10 @@ The register port uses a four-phase handshake on ``clk_reg``:
    ``reg_ack`` is low.
 
 Every access completes in a bounded time, whatever the ray and feature ports
-do, because an access that the block can't perform now is refused.
+do, because an access that the block can't perform now is refused. At the
+nominal clocks ``reg_ack`` rises within eight ``clk_reg`` cycles of the rise
+of ``reg_req``. An access that meets a core reset is acknowledged within eight
+``clk_reg`` cycles of the moment every partition has left reset.
 
 Register map
 ~~~~~~~~~~~~
@@ -144,7 +150,7 @@ BIST
 
 Write ``CTRL`` with ``pause`` and ``bist_start`` set while the block is idle.
 ``bist_busy`` is then high until the March C- sequence has run on all 72
-macros, and ``bist_done`` is set at its end. The fail bits are cleared at the
+macros. ``bist_done`` is cleared at the start and set at the end. The fail bits are cleared at the
 start and each is set if its macro ever returned a wrong word. While BIST runs
 ``idle`` is low, so table, grid and resolution accesses are refused and the ray
 port stays closed. At the end every table entry and every grid bit is 0.
@@ -175,19 +181,25 @@ another refusal is reported            same cycle, which cannot happen with
 Resets
 ------
 
-Both resets are asynchronous inputs, active low. Each is synchronized into the
-clocks it resets, and every flip-flop is reset synchronously.
+Both resets are asynchronous inputs, active low. Any low pulse resets, however
+short, whether or not the clock is running. Each pin clears a two-flop
+synchronizer at once, and the reset is released through that synchronizer on
+the second rising edge of its clock after the pin rises, then stretched. Every
+other flip-flop is reset synchronously. With ``test_mode`` high both resets
+come straight from the pins.
 
 Core reset alone (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The core reset is stretched to at least eight ``clk`` cycles, however short
-the pulse. It
+the pulse. A pulse while ``clk`` is stopped takes effect when it starts. The
+core reset
 
 - drops every sample in flight and any held ray, and aborts BIST;
-- holds ``ray_ready`` and ``feat_valid`` low from at most five ``clk`` edges
-  after the first edge that samples ``rst_n`` low, and keeps ``ray_ready`` low
-  until every partition has left reset;
+- holds ``ray_ready`` and ``feat_valid`` low from the third ``clk`` edge after
+  the fall of ``rst_n`` at the latest (the second, unless the fall comes within
+  a setup time of an edge), and keeps ``ray_ready`` low until every partition
+  has left reset;
 - sets ``pause`` to 1 and clears ``error``, ``bist_done``, the fail bits and
   every level resolution, so you must reload the resolutions and clear
   ``pause`` before sending rays;
@@ -202,21 +214,25 @@ not repeated.
 Register-domain reset alone (``rst_reg_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The register-domain reset is stretched to at least four ``clk_reg`` cycles. It
+The register-domain reset is stretched to at least four ``clk_reg`` cycles. A
+pulse while ``clk_reg`` is stopped takes effect when it starts. The reset
 clears ``reg_ack`` and the handshake registers of both clock domains, and the
 ``clk`` side's copy is held in reset by the stretched signal, so an old request
-can never be seen as new. The host's access in progress is abandoned: if the
-core had already performed it, its effect stands, otherwise it is never
-performed, and it is not acknowledged. Repeat it after the reset. Samples,
-``pause``, ``error``, resolutions, tables and the grid are unaffected.
+can never be seen as new. An access whose request you lower before the
+stretched reset ends is never performed, unless the core had already performed
+it, and is not acknowledged. A request that you still hold when the reset ends
+is taken as a new access: it is performed (again, if the core had already
+performed it) and acknowledged. Samples, ``pause``, ``error``, resolutions,
+tables, the grid and a running BIST are unaffected.
 
-While ``rst_reg_n`` is low, ``reg_ack`` can still rise for the access in
-progress on the first three rising ``clk_reg`` edges after the fall (four if
-the fall meets a synchronizer edge), but only while you hold ``reg_req`` high.
-That access has then been performed and ``reg_rdata`` is valid. ``reg_ack``
-never rises after you lower ``reg_req``, and it is low from the fifth edge
-after the fall until a request raised after the reset completes, so an
-acknowledge always belongs to the request that you hold.
+``reg_ack`` can still rise for the access in progress on the first rising
+``clk_reg`` edge after the fall of ``rst_reg_n`` (on the first two, if the fall
+comes within a setup time of an edge), but only while you hold ``reg_req``
+high. That access has then been performed and ``reg_rdata`` is valid.
+``reg_ack`` never rises after you lower ``reg_req``, and it is low from the
+third edge after the fall until a request that you raise after the reset, or
+still hold when it ends, completes. An acknowledge therefore always belongs to
+the request that you hold.
 
 The first cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -249,7 +265,9 @@ Port                Dir Width Meaning
                               otherwise bits 12:0 are a table index
 ``cfg_wdata``       in  32    entry in bits 15:0, or resolution in 11:0
 ``cfg_ack``         out 1     one-cycle completion
-``cfg_rdata``       out 32    read data with ``cfg_ack``, 0 after a write
+``cfg_rdata``       out 32    with ``cfg_ack``, the entry in bits 15:0 or the
+                              resolution in bits 11:0 and the other bits 0;
+                              0 after a write
 ``bist_mode``       in  1     BIST owns the banks; fail bits clear as it rises
 ``bist_valid``      in  1     one March operation on every bank
 ``bist_we``         in  1     1 to write, 0 to read
@@ -258,13 +276,19 @@ Port                Dir Width Meaning
 ``bist_check``      in  1     compare this read
 ``bist_fail``       out 8     sticky fail bit of each bank
 ``scan_en``         in  1     shift enable
-``test_mode``       in  1     clock gates open
+``test_mode``       in  1     clock gates open. Hold it low in functional
+                              operation, since with it high the function is
+                              undefined
 ``scan_in``         in  NP    one input a chain
 ``scan_out``        out NP    one output a chain
 =================== === ===== ================================================
 
 ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` are read only in the cycle of
-``cfg_req``. The partition registers ``rst`` at its edge. While the registered
+``cfg_req``. Counted from the edge that samples ``cfg_req`` high to the edge
+that samples ``cfg_ack`` high, an access takes 2 cycles for the resolution, 6
+for a table read and 7 for a table write. A checked BIST read that returns a
+wrong word shows in its bank's ``bist_fail`` bit 5 cycles after the edge that
+samples it, counted the same way. The partition registers ``rst`` at its edge. While the registered
 reset is high it drops every sample, returns no credit or result, clears
 ``bist_fail`` and sets the resolution to 0, and keeps the table. A sample or
 request in the first cycle after ``rst`` falls is dropped, and one in the

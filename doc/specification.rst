@@ -252,7 +252,7 @@ Figure                   Workload  Model Bound
 ``samples_per_kcycle``   sustained 904   at least 700
 Samples per 1,000 cycles peak      996   at least 990
 ``latency_cycles``       latency   28    at most 28
-Samples per 1,000 cycles strides   901
+Samples per 1,000 cycles strides   901   at least 700
 ======================== ========= ===== ============
 
 The input FIFO needs 9 entries and the realignment buffer 24 slots to stay
@@ -285,32 +285,42 @@ in units of 2^-20 of the cube edge.
   figure ``samples_per_kcycle`` is the number of samples that leave the
   feature port in a window of at least 2,000 cycles after the first one,
   scaled to 1,000 cycles. It must be at least 700.
-- Peak: the same resolutions, rays of step 0, so that every sample lies in one
-  cell at every level, the feature port always ready. At least 990 samples in
-  1,000 cycles.
-- Latency: one-step rays sent one at a time, each after the previous sample
-  has left, at random positions and at positions in cell (1, 1, 3) and in
-  cells whose corners put four reads on each of two banks. The figure
+- Peak: the same resolutions and grid, rays of step 0 and 64 steps, so that
+  every sample lies in one cell at every level, the feature port always
+  ready. At least 990 samples in 1,000 cycles.
+- Latency: the same resolutions, every grid cell occupied, one-step rays sent
+  one at a time, each after the previous sample has left. The positions are
+  random, or at any level in cell (1, 1, 3) or in a cell whose corners put four
+  reads on each of two banks at that level's resolution. The figure
   ``latency_cycles`` is the largest count, and must be at most 28.
-- Strides: rays along one axis with a step of 2^14 (one occupancy cell), at a
-  level resolution of 512, so that each step moves eight cells at that level.
+- Strides: every level at resolution 512 and every grid cell occupied. Rays of
+  64 steps run along x, y and z in turn with a step of 2^14 (one occupancy
+  cell, eight cells at each level) on that axis. The origin is uniform in
+  ``[0, 2^16)`` on that axis and in ``[0, 2^20)`` on the other two. The ray
+  port is kept full and the feature port always ready. At least 700 samples in
+  1,000 cycles.
 
 Reset
 -----
 
 ``rst_n`` resets the core domain and ``rst_reg_n`` the register domain. Both
-are asynchronous inputs, synchronized into the clocks they reset, and every
-flip-flop uses a synchronous reset. A core reset is stretched to at least
-eight ``clk`` cycles, and a register-domain reset to at least four ``clk_reg``
-cycles. The partitions get their reset from a top register two stages down the
+are asynchronous inputs. Each pin clears its two-flop synchronizer
+(``sync_2ff_clr``) asynchronously, so any pulse resets, and the reset is
+released through the synchronizer. The synchronizers' four flip-flops are the
+only ones with an asynchronous clear, and every other flip-flop uses a
+synchronous reset. A core reset is stretched to at least eight ``clk`` cycles,
+and a register-domain reset to at least four ``clk_reg`` cycles. The partitions get their reset from a top register two stages down the
 spine, and the ray port stays closed until every partition has left reset. The
 effects of each reset alone are given in :doc:`interface`.
 
 Test
 ----
 
-Every flip-flop is a scan flip-flop, and clock gates are ASAP7 ICG cells behind
-a wrapper with their test pin on ``test_mode``. Chains hold at most 350
+Every flip-flop but the four of the reset synchronizers is a scan flip-flop,
+and clock gates are ASAP7 ICG cells behind a wrapper with their test pin on
+``test_mode``. The kit has no scan flip-flop with an asynchronous clear, so
+the synchronizers stay off the chains. In test mode both resets come straight
+from the pins, so no scanned flip-flop depends on them. Chains hold at most 350
 flip-flops, stay inside one level and one clock domain, and the ``clk_reg``
 flip-flops form their own chain. During shift every macro's chip enable is
 held off by ``scan_en``. A table write or BIST operation issued while
