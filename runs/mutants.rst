@@ -11,6 +11,11 @@ hge_level    28 of 30       20 of 20
 azov_hge     28 of 30       17 of 20
 ============ ============== =================
 
+With the asynchronous reset synchronizers (commit 94e2810), ``signoff run
+--only lock,design,bench,coverage,mutants`` on the top caught 28 of 30 and 17
+of 20 again, with the survivors 17, 27, 92, 97 and 102, in 1,304 s at four
+threads.
+
 Before the benches were strengthened the partition caught 24 of 30 and the top
 25 of 30. The partition bench now checks every result to the cycle against a
 window reference from the specification and checks that accesses under scan
@@ -28,7 +33,8 @@ These stay listed until a test catches them.
   and requests in the first cycle after reset are dropped, so no port shows
   it. No proof was run.
 - Partition 27 and top 26 (``lvl_window``: one term of the merge, and one bit
-  of one entry comparator). Each removes one particular merge, which only
+  of one entry comparator). Since the reset change the top's draw numbers the
+  comparator mutant 27. Each removes one particular merge, which only
   delays a sample. The timed bursts reach about 470 of the 1,024 merge
   combinations per run, and some combinations need a queued window.
 - Top 17 (``lvl_bank``: the functional read enable stuck at 1). The macro then
