@@ -82,8 +82,10 @@ azov_hge-route: azov_hge-grt
 # whole sign-off, so the stage reads the parasitics check's own status.
 AZOV_HGE_ECO := $(AZOV_HGE_WORK)/eco
 AZOV_HGE_ECO_SPEF := $(AZOV_HGE_ECO)/signoff/parasitics
+# A list of nets to route again (scripts/drc_nets) belongs to one layout, so none is given by default.
+AZOV_HGE_REROUTE ?=
 AZOV_HGE_ECO_ORFS = $(AZOV_HGE_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/azov_hge/eco.tcl ECO_INPUT=5_route.odb \
-  ECO_SPEF_DIR=$(AZOV_HGE_ECO_SPEF) ECO_REROUTE_NETS=$(CURDIR)/flow/azov_hge/eco_reroute.txt
+  ECO_SPEF_DIR=$(AZOV_HGE_ECO_SPEF) ECO_REROUTE_NETS=$(AZOV_HGE_REROUTE)
 
 azov_hge-eco-parasitics: azov_hge-route
 	mkdir -p $(AZOV_HGE_ECO)
@@ -100,7 +102,7 @@ azov_hge-eco: azov_hge-eco-parasitics
 	  $(AZOV_HGE_ECO_ORFS) ECO_PHASE=route RUN_LOG_NAME_STEM=5_4_eco_route' \
 	  $(AZOV_HGE_RESULTS)/5_route.odb $(AZOV_HGE_ECO_SPEF)/SS.spef $(AZOV_HGE_ECO_SPEF)/TT.spef \
 	  $(AZOV_HGE_ECO_SPEF)/FF.spef $(wildcard constraints/azov_hge_*.sdc) $(AZOV_HGE_SDC) $(AZOV_HGE_CONFIG) \
-	  $(AZOV_HGE_ABSTRACT) $(AZOV_HGE_VIEWS) flow/azov_hge/eco.tcl flow/azov_hge/eco_reroute.txt \
+	  $(AZOV_HGE_ABSTRACT) $(AZOV_HGE_VIEWS) flow/azov_hge/eco.tcl $(AZOV_HGE_REROUTE) \
 	  flow/common/macro_pins.tcl
 
 azov_hge-finish: azov_hge-eco
