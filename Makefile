@@ -64,6 +64,7 @@ macro-rules:
 
 reset-sim:
 	scripts/reset_sim
+	scripts/reset_sim --case tests/cases/reset_clock_stopped.args --out $(CURDIR)/build/reset_sim_stopped
 
 scan-shift:
 	scripts/scan_shift level

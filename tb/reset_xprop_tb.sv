@@ -57,11 +57,20 @@ module reset_xprop_tb;
     .scan_out(scan_out)
   );
 
+  // Both clocks stay low until clock_start_ns, so that a reset pulse can come and go before they run
+  real clock_start_ns = 0.0;
+  real stopped_reset_ns = 0.0;
+
   // 1.0 GHz core clock, 200 MHz register clock at an unrelated phase
-  always #0.5 clk = ~clk;
+  initial begin
+    void'($value$plusargs("clock_start_ns=%f", clock_start_ns));
+    #(clock_start_ns);
+    forever #0.5 clk = ~clk;
+  end
 
   initial begin
-    #1.3;
+    void'($value$plusargs("clock_start_ns=%f", clock_start_ns));
+    #(clock_start_ns + 1.3);
     forever #2.5 clk_reg = ~clk_reg;
   end
 
@@ -148,25 +157,45 @@ module reset_xprop_tb;
   always @(negedge clk_reg)
     reg_ack_known = $isunknown(reg_ack) ? -1 : reg_ack_known < 0 ? reg_edges : reg_ack_known;
 
-  // Core reset from power-up, a cycle count of 0 leaves it unasserted
+  // Core reset from power-up, a cycle count of 0 leaves it unasserted. With stopped_reset_ns both
+  // resets are instead pulsed before the clocks start, and the stretched resets are taken to last ten
+  // edges of each clock, so the outputs must be low from the fifth edge and known from the eleventh.
   initial begin
     void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
-    rst_n = core_reset_cycles > 0 ? 1'b0 : 1'b1;
-    if (core_reset_cycles > 0) begin
-      repeat (core_reset_cycles) @(posedge clk);
-      #0.2 rst_n = 1'b1;
+    void'($value$plusargs("stopped_reset_ns=%f", stopped_reset_ns));
+    if (stopped_reset_ns > 0.0) begin
+      rst_n = 1'b1;
+      #0.1 rst_n = 1'b0;
+      #(stopped_reset_ns) rst_n = 1'b1;
+      wait (core_edges >= 5);
+      core_released = 10;
+    end else begin
+      rst_n = core_reset_cycles > 0 ? 1'b0 : 1'b1;
+      if (core_reset_cycles > 0) begin
+        repeat (core_reset_cycles) @(posedge clk);
+        #0.2 rst_n = 1'b1;
+      end
+      core_released = core_edges;
     end
-    core_released = core_edges;
   end
 
   initial begin
     void'($value$plusargs("reg_reset_cycles=%d", reg_reset_cycles));
-    rst_reg_n = reg_reset_cycles > 0 ? 1'b0 : 1'b1;
-    if (reg_reset_cycles > 0) begin
-      repeat (reg_reset_cycles) @(posedge clk_reg);
-      #0.7 rst_reg_n = 1'b1;
+    void'($value$plusargs("stopped_reset_ns=%f", stopped_reset_ns));
+    if (stopped_reset_ns > 0.0) begin
+      rst_reg_n = 1'b1;
+      #0.1 rst_reg_n = 1'b0;
+      #(stopped_reset_ns) rst_reg_n = 1'b1;
+      wait (reg_edges >= 5);
+      reg_released = 10;
+    end else begin
+      rst_reg_n = reg_reset_cycles > 0 ? 1'b0 : 1'b1;
+      if (reg_reset_cycles > 0) begin
+        repeat (reg_reset_cycles) @(posedge clk_reg);
+        #0.7 rst_reg_n = 1'b1;
+      end
+      reg_released = reg_edges;
     end
-    reg_released = reg_edges;
   end
 
   // Read STATUS once both resets are released, then idle
@@ -177,10 +206,14 @@ module reset_xprop_tb;
   initial begin
     void'($value$plusargs("run_cycles=%d", run_cycles));
     void'($value$plusargs("reg_timeout=%d", reg_timeout));
-    $display("reset_xprop: core reset %0d clk cycles, register reset %0d clk_reg cycles, run %0d clk cycles",
-             core_reset_cycles, reg_reset_cycles, run_cycles);
+    if (stopped_reset_ns > 0.0)
+      $display("reset_xprop: both resets low for %0.1f ns before the clocks start at %0.1f ns, run %0d clk cycles",
+               stopped_reset_ns, clock_start_ns, run_cycles);
+    else
+      $display("reset_xprop: core reset %0d clk cycles, register reset %0d clk_reg cycles, run %0d clk cycles",
+               core_reset_cycles, reg_reset_cycles, run_cycles);
     $display("reset_xprop: control outputs ray_ready, feat_valid, reg_ack; reg_rdata checked while reg_ack is high");
-    wait (core_released >= 0 && reg_released >= 0);
+    wait (core_released >= 0 && reg_released >= 0 && core_edges >= core_released && reg_edges >= reg_released);
 
     @(posedge clk_reg);
     #0.3;
