@@ -399,3 +399,23 @@ estimates. Placement figures use placement parasitics and ideal clocks.
      - 682 after two iterations
      - 
      - ``routed_eco.rst``
+   * - R9
+     - ``hge_level``
+     - R8 built again from the committed files (commit 0b123aa) on a new machine, to GDS, sign-off PASS
+     - +8.9 (sign-off, SS)
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 after the ECO route; sign-off DRC passed
+     - 8,654
+     - ``reset_async.rst``
+   * - TR17
+     - ``azov_hge``
+     - the top on the asynchronous-reset RTL and R9's views, synthesis to global route; not routed further
+     - -225.5 (global route, after setup repair)
+     - 
+     - -25.0 (global route, after hold repair)
+     - 0
+     - not routed
+     - 38,179 cells after synthesis
+     - ``reset_async.rst``
