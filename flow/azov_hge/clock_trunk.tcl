@@ -4,7 +4,13 @@
 # other sink to the latest partition register, so the top's registers came out near 1.5 ns. Here the eight
 # partition clock pins are taken off the tree builder's net (pre_cts.tcl) and driven by a trunk of our own:
 # from the south-west pin along the south band to the spine, up the spine to a centre point, then an H split
-# (centre, row pairs, rows), each row buffer driving the facing pins of its two partitions. The top's own
+# (centre, row pairs, rows), each row buffer driving a buffer at each of the facing pins of its two
+# partitions. The trunk runs up the channel between the west partitions and the grid banks: in the
+# channel between the two bank columns, which the banks' pins fill, TR19's global route took its nets
+# round the banks and onto M2 and M3, and the partition pins came 90 to 410 ps later than estimated.
+# The global router keeps a clock net on the clock layers only where no register clock pin is on it,
+# and a partition's clock pin is one, so each partition pin hangs on a short net from a buffer of its own
+# and the long row nets stay on the clock layers. The top's own
 # register tree stays as the tree builder made it from the pin, and delay stages go ahead of
 # its root, or trunk stages ahead of the split, until the top registers' mean arrival equals the
 # partitions' pin arrival plus the partition's mean internal insertion, so that top and partition
@@ -17,6 +23,8 @@ namespace eval clock_trunk {
     variable cell BUFx16f_ASAP7_75t_L
     variable delay_cell BUFx4_ASAP7_75t_R
     variable step_um 80.0
+    variable bank_master fakeram_256x128
+    variable pin_gap_um 2.0
     variable count 0
 }
 
@@ -124,7 +132,18 @@ proc clock_trunk::build {partition_pins} {
     }
     if {[llength $pins] != 8} { utl::error FLW 961 "clock trunk: [llength $pins] partition clock pins, expected 8" }
     set pins [lsort -real -index 2 $pins]
-    set spine_x [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / 8.0}]
+    set west_x [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 1}]]
+    set east_x [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 1}]]
+
+    # the middle of the channel between the west partitions' pins and the west grid bank column
+    set bank_x $east_x
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $::clock_trunk::bank_master} {
+            set bank_x [expr {min($bank_x, [[$inst getBBox] xMin] / double($dbu))}]
+        }
+    }
+    if {$bank_x <= $west_x} { utl::error FLW 963 "clock trunk: no channel between the partition pins at x $west_x and the grid banks at x $bank_x" }
+    set spine_x [expr {($west_x + $bank_x) / 2.0}]
     set rows {}
     foreach {a b} $pins { lappend rows [expr {([lindex $a 2] + [lindex $b 2]) / 2}] }
     set south [expr {([lindex $rows 0] + [lindex $rows 1]) / 2}]
@@ -146,12 +165,15 @@ proc clock_trunk::build {partition_pins} {
         foreach row_y $pair_rows {a b} $pair_pins {
             set row_net [clock_trunk::buffer $pair_net $spine_x $row_y]
             foreach pin [list $a $b] {
-                [lindex $pin 0] connect $row_net
+                lassign $pin iterm pin_x pin_y
+                set side [expr {$pin_x < $spine_x ? 1.0 : -1.0}]
+                set pin_net [clock_trunk::buffer $row_net [expr {$pin_x + $side * $::clock_trunk::pin_gap_um}] $pin_y]
+                $iterm connect $pin_net
             }
         }
     }
-    utl::info FLW 962 [format "clock trunk: %d buffers from (%.1f, %.1f) to the spine at x %.1f, centre y %.1f, rows %s" \
-        $::clock_trunk::count $px $py $spine_x $centre [lmap y $rows {format %.1f $y}]]
+    utl::info FLW 962 [format "clock trunk: %d buffers from (%.1f, %.1f) up x %.1f (pins at x %.1f and %.1f, banks from x %.1f), centre y %.1f, rows %s" \
+        $::clock_trunk::count $px $py $spine_x $west_x $east_x $bank_x $centre [lmap y $rows {format %.1f $y}]]
     return $centre_net
 }
 
