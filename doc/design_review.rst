@@ -96,7 +96,7 @@ First review
      - 380 + 190 ps of insertion reads 598 ps with the 5% derate, and the
        skew budget had no room for OCV.
      - medium
-     - The trunk runs on M7; insertion is budgeted at 340 ps to the partition
+     - The trunk runs on the clock layers (M4 to M7); insertion is budgeted at 340 ps to the partition
        pin and 180 ps inside, skew at 40 + 35 + 20 + 5 ps, read derated with
        common-path pessimism removed.
      - Flat clock script over both levels (not run yet).

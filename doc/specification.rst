@@ -385,8 +385,9 @@ Clocking
 --------
 
 ``clk`` enters at the south-west corner. Its top tree runs along the south band
-to the spine and up the spine on M7 to a balanced split that reaches the eight
-partition clock pins with equal delay. The insertion budget, pin to any
+to the spine and up the channel between the west partitions and the grid
+banks, on the clock layers (M4 to M7), to a balanced split that reaches a
+buffer beside each of the eight partition clock pins. The insertion budget, pin to any
 register or macro of either level at SS with 5% OCV, is 595 ps: 340 ps from
 the top's pin to a partition's clock pin, 180 ps inside the partition (546 ps
 derated) and 49 ps of margin. The skew budget of 100 ps is 40 ps between
