@@ -44,8 +44,8 @@ collar_drive::size $collar 0.20 4
 # 120 ps at WC) on a feature output path of TR12 and left it at -115 ps. TR8's repair here ran for hours on a
 # gated-tree leaf that routing made late; with the short clock nets it took 43 minutes on TR12. The rounds are
 # bounded by cells, since hold repair takes no bound on its iterations: on TR20 the first round took the total
-# from -43,000 to -7,600 ps with its first 880 cells in about an hour, and then slowed to about one cell in
-# 8 s, the rest of its endpoints being refused for setup; what is left goes to the routed ECO.
+# from -43,000 to -7,600 ps with its first 880 cells in about an hour, and its next 300 cells in 25 minutes
+# gained only 1,700 ps more; what is left goes to the routed ECO.
 set read_nets {}
 foreach bank [[ord::get_db_block] getInsts] {
   if {[[$bank getMaster] getName] ne "fakeram_256x128"} continue
