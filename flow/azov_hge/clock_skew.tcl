@@ -427,3 +427,82 @@ proc clock_skew::drive_bank {bank registers lead_ps cell access_ps max_lag} {
         [$bank getName] [$buffer getName] [$net getName] $bank_stages $stages $lead $read_margin]
     return $lead
 }
+
+# Move the clock tree's buffers out of the channel between the two grid bank columns, where the banks' pins
+# face each other and the grid's logic fills the rows. A buffer stays when every pin on its input and output
+# nets is inside the channel; any other goes just outside the bank column on the side where most of those
+# pins are. On TR20's tree the clock-gate tree had three upper buffers there, and one of their nets came
+# 128 ps later on its global route than its estimate; with the buffers moved out, in a trial on TR20's
+# placement, the same path came 7.5 ps late and the hold misses on the global route fell from 4,590 to 2,812.
+proc clock_skew::clear_bank_channel {master} {
+    set block [ord::get_db_block]
+    set banks {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master} { lappend banks [$inst getBBox] }
+    }
+    if {[llength $banks] == 0} { utl::error FLW 992 "bank channel: no $master instances" }
+
+    # the gap between the west and east bank columns, over the banks' height
+    set west_x [lindex [lsort -integer -unique [lmap box $banks {$box xMin}]] 0]
+    set west_min 1e12
+    set west_max 0
+    set east_min 1e12
+    set east_max 0
+    set low 1e12
+    set high 0
+    foreach box $banks {
+        if {[$box xMin] == $west_x} {
+            set west_min [expr {min($west_min, [$box xMin])}]
+            set west_max [expr {max($west_max, [$box xMax])}]
+        } else {
+            set east_min [expr {min($east_min, [$box xMin])}]
+            set east_max [expr {max($east_max, [$box xMax])}]
+        }
+        set low [expr {min($low, [$box yMin])}]
+        set high [expr {max($high, [$box yMax])}]
+    }
+    if {$east_min <= $west_max} { utl::error FLW 993 "bank channel: the grid banks do not stand in two columns" }
+    set mid [expr {($west_max + $east_min) / 2}]
+    set dbu [$block getDbUnitsPerMicron]
+    utl::info FLW 990 [format "bank channel: x %.1f to %.1f, y %.1f to %.1f" [expr {$west_max / double($dbu)}] \
+        [expr {$east_min / double($dbu)}] [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
+
+    set moved 0
+    set kept 0
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set out [[$inst findITerm Y] getNet]
+        if {$out eq "NULL" || [$out getSigType] ne "CLOCK"} continue
+        set box [$inst getBBox]
+        set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$cx < $west_max || $cx > $east_min || $cy < $low || $cy > $high} continue
+
+        # the other pins on its input and output nets
+        set sum 0
+        set count 0
+        set outside 0
+        foreach net [list $out [[$inst findITerm A] getNet]] {
+            foreach iterm [$net getITerms] {
+                if {[$iterm getInst] eq $inst} continue
+                lassign [$iterm getAvgXY] ok x y
+                set sum [expr {$sum + $x}]
+                incr count
+                if {$x < $west_max || $x > $east_min || $y < $low || $y > $high} { incr outside }
+            }
+        }
+        if {$outside == 0} {
+            incr kept
+            continue
+        }
+        set width [expr {[$box xMax] - [$box xMin]}]
+        if {$sum / double($count) < $mid} {
+            set x [expr {$west_min - 2 * $dbu - $width}]
+        } else {
+            set x [expr {$east_max + 2 * $dbu}]
+        }
+        $inst setLocation $x [$box yMin]
+        incr moved
+    }
+    utl::info FLW 991 "bank channel: $moved clock buffers moved out, $kept kept"
+}

@@ -3,14 +3,16 @@
 # The tree builder counts a partition's internal insertion into the partition's clock pin and delays every
 # other sink to the latest partition register, so the top's registers came out near 1.5 ns. Here the eight
 # partition clock pins are taken off the tree builder's net (pre_cts.tcl) and driven by a trunk of our own:
-# from the south-west pin along the south band to the spine, up the spine to a centre point, then an H split
-# (centre, row pairs, rows), each row buffer driving a buffer at each of the facing pins of its two
-# partitions. The trunk runs up the channel between the west partitions and the grid banks: in the
-# channel between the two bank columns, which the banks' pins fill, TR19's global route took its nets
-# round the banks and onto M2 and M3, and the partition pins came 90 to 410 ps later than estimated.
-# The global router keeps a clock net on the clock layers only where no register clock pin is on it,
-# and a partition's clock pin is one, so each partition pin hangs on a short net from a buffer of its own
-# and the long row nets stay on the clock layers. The top's own
+# from the south-west pin along the south band to the channel between the west partitions and the grid
+# banks, up it to a centre point above the banks, then an H split: one branch stays in that channel and
+# one crosses above the banks to the channel east of them, and each branch splits to its row pairs and rows,
+# each row buffer driving a buffer beside the facing pin of its partition. No trunk net crosses the banks
+# or runs in the channel between the two bank columns, which the banks' pins and the grid's logic fill:
+# TR19's trunk ran there, and its global route took the nets round the banks and onto M2 and M3, the
+# partition pins coming 90 to 410 ps later than estimated; TR20's row nets crossed the banks, and in a trial
+# one of them came 80 ps late. The global router keeps a clock net on the clock layers only where no register
+# clock pin is on it, and a partition's clock pin is one, so each partition pin hangs on a short net from a
+# buffer of its own and the long nets stay on the clock layers. The top's own
 # register tree stays as the tree builder made it from the pin, and delay stages go ahead of
 # its root, or trunk stages ahead of the split, until the top registers' mean arrival equals the
 # partitions' pin arrival plus the partition's mean internal insertion, so that top and partition
@@ -122,8 +124,6 @@ proc clock_trunk::build {partition_pins} {
     set box [$port getBBox]
     set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-
-    # pins sorted by height; the two of each row face each other across the spine
     set pins {}
     foreach entry $partition_pins {
         set iterm [[lindex $entry 0] findITerm clk]
@@ -134,46 +134,56 @@ proc clock_trunk::build {partition_pins} {
     set pins [lsort -real -index 2 $pins]
     set west_x [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 1}]]
     set east_x [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 1}]]
-
-    # the middle of the channel between the west partitions' pins and the west grid bank column
-    set bank_x $east_x
+    set bank_lo $east_x
+    set bank_hi $west_x
+    set bank_top 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq $::clock_trunk::bank_master} {
-            set bank_x [expr {min($bank_x, [[$inst getBBox] xMin] / double($dbu))}]
+            set b [$inst getBBox]
+            set bank_lo [expr {min($bank_lo, [$b xMin] / double($dbu))}]
+            set bank_hi [expr {max($bank_hi, [$b xMax] / double($dbu))}]
+            set bank_top [expr {max($bank_top, [$b yMax] / double($dbu))}]
         }
     }
-    if {$bank_x <= $west_x} { utl::error FLW 963 "clock trunk: no channel between the partition pins at x $west_x and the grid banks at x $bank_x" }
-    set spine_x [expr {($west_x + $bank_x) / 2.0}]
+
+    # the middle of the channel on each side between the partition pins and the grid banks
+    if {$bank_lo <= $west_x || $bank_hi >= $east_x} { utl::error FLW 965 "clock trunk: no channel between the partition pins at x $west_x and $east_x and the grid banks at x $bank_lo to $bank_hi" }
+    set side_x [dict create west [expr {($west_x + $bank_lo) / 2.0}] east [expr {($bank_hi + $east_x) / 2.0}]]
     set rows {}
     foreach {a b} $pins { lappend rows [expr {([lindex $a 2] + [lindex $b 2]) / 2}] }
     set south [expr {([lindex $rows 0] + [lindex $rows 1]) / 2}]
     set north [expr {([lindex $rows 2] + [lindex $rows 3]) / 2}]
     set centre [expr {($south + $north) / 2}]
+    if {$centre <= $bank_top} { utl::error FLW 964 "clock trunk: the centre at y $centre is not above the grid banks (y $bank_top)" }
     set core [$block getCoreArea]
     set band_y [expr {[$core yMin] / double($dbu) + 15.12}]
 
-    # south band, spine, centre
-    set net [clock_trunk::line $port_net [list [list $px $py] [list $px $band_y] [list $spine_x $band_y] \
-        [list $spine_x $centre]]]
+    # south band, west channel, centre; the centre net feeds both branches, which the balance delays together
+    set wx [dict get $side_x west]
+    set net [clock_trunk::line $port_net [list [list $px $py] [list $px $band_y] [list $wx $band_y] [list $wx $centre]]]
     set centre_net $net
-
-    # H split: centre to a midpoint each way, to the row pair, to each row, to the two facing pins
-    foreach pair [list [list $south [lrange $rows 0 1] [lrange $pins 0 3]] [list $north [lrange $rows 2 3] [lrange $pins 4 7]]] {
-        lassign $pair pair_y pair_rows pair_pins
-        set mid [clock_trunk::buffer $centre_net $spine_x [expr {($centre + $pair_y) / 2}]]
-        set pair_net [clock_trunk::buffer $mid $spine_x $pair_y]
-        foreach row_y $pair_rows {a b} $pair_pins {
-            set row_net [clock_trunk::buffer $pair_net $spine_x $row_y]
-            foreach pin [list $a $b] {
-                lassign $pin iterm pin_x pin_y
-                set side [expr {$pin_x < $spine_x ? 1.0 : -1.0}]
-                set pin_net [clock_trunk::buffer $row_net [expr {$pin_x + $side * $::clock_trunk::pin_gap_um}] $pin_y]
-                $iterm connect $pin_net
+    # each branch: its side, row pairs, rows and the buffer beside each pin
+    foreach side {west east} {
+        set sx [dict get $side_x $side]
+        set side_net [clock_trunk::buffer $centre_net $sx $centre]
+        foreach pair [list [list $south [lrange $rows 0 1] [lrange $pins 0 3]] [list $north [lrange $rows 2 3] [lrange $pins 4 7]]] {
+            lassign $pair pair_y pair_rows pair_pins
+            set mid [clock_trunk::buffer $side_net $sx [expr {($centre + $pair_y) / 2}]]
+            set pair_net [clock_trunk::buffer $mid $sx $pair_y]
+            foreach row_y $pair_rows {a b} $pair_pins {
+                set row_net [clock_trunk::buffer $pair_net $sx $row_y]
+                foreach pin [list $a $b] {
+                    lassign $pin iterm pin_x pin_y
+                    if {($side eq "west") != ($pin_x < $sx)} continue
+                    set dir [expr {$pin_x < $sx ? 1.0 : -1.0}]
+                    set pin_net [clock_trunk::buffer $row_net [expr {$pin_x + $dir * $::clock_trunk::pin_gap_um}] $pin_y]
+                    $iterm connect $pin_net
+                }
             }
         }
     }
-    utl::info FLW 962 [format "clock trunk: %d buffers from (%.1f, %.1f) up x %.1f (pins at x %.1f and %.1f, banks from x %.1f), centre y %.1f, rows %s" \
-        $::clock_trunk::count $px $py $spine_x $west_x $east_x $bank_x $centre [lmap y $rows {format %.1f $y}]]
+    utl::info FLW 962 [format "clock trunk: %d buffers, up x %.1f, split at y %.1f to x %.1f and %.1f (pins at %.1f and %.1f, banks %.1f to %.1f, top %.1f)" \
+        $::clock_trunk::count $wx $centre [dict get $side_x west] [dict get $side_x east] $west_x $east_x $bank_lo $bank_hi $bank_top]
     return $centre_net
 }
 

@@ -12,6 +12,9 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
+# no clock buffer whose nets leave it in the channel between the grid bank columns
+clock_skew::clear_bank_channel fakeram_256x128
+
 # Split the clock nets still longer than 90 um. The builder's own net repair leaves nets up to 160 um,
 # which routing makes slower than its estimate.
 repair_clock_nets -max_wire_length 90
