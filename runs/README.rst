@@ -439,3 +439,43 @@ estimates. Placement figures use placement parasitics and ideal clocks.
      - not routed
      - 
      - ``spine_buses.rst``
+   * - TR20
+     - ``azov_hge``
+     - TR19's placement; tree stage with the trunk beside the grid banks and a buffer at each partition clock pin; global route with setup repair; the first hold round, unbounded, was stopped after 88 minutes (TR20a), and a second run with the rounds bounded by cells followed (TR20b); not routed
+     - -30.5 (global route, after setup repair, 1 endpoint)
+     - 
+     - -89.1 (global route, TR20a when stopped; total -5,873)
+     - 0 (first global route)
+     - not routed
+     - 
+     - ``top_trunk.rst``
+   * - TC12
+     - ``azov_hge``
+     - tree stage on a copy of TR20's placement with the clock buffers moved out of the channel between the bank columns, read on a global route of its own
+     - 
+     - 
+     - -248.2 (BC, global route without repair; 2,812 endpoints)
+     - 
+     - 
+     - 
+     - ``top_trunk.rst``
+   * - TC13
+     - ``azov_hge``
+     - as TC12, with the trunk split above the banks into a branch on each side of them
+     - -52.5 (tree stage)
+     - 
+     - -195.9 (BC, global route without repair; 2,633 endpoints)
+     - 
+     - 
+     - 
+     - ``top_trunk.rst``
+   * - TR21
+     - ``azov_hge``
+     - TR19's placement; tree stage with TC13's changes in the flow; global route not run in this session
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - 
+     - ``top_trunk.rst``
