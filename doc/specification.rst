@@ -385,9 +385,11 @@ Clocking
 --------
 
 ``clk`` enters at the south-west corner. Its top tree runs along the south band
-to the spine and up the channel between the west partitions and the grid
-banks, on the clock layers (M4 to M7), to a balanced split that reaches a
-buffer beside each of the eight partition clock pins. The insertion budget, pin to any
+to the spine, up the channel between the west partitions and the grid banks
+to a point above the banks, and splits there into a branch on each side of
+them, on the clock layers (M4 to M7); each branch reaches a buffer beside
+each of its four partition clock pins. No clock buffer whose nets leave it
+stands in the channel between the two bank columns. The insertion budget, pin to any
 register or macro of either level at SS with 5% OCV, is 595 ps: 340 ps from
 the top's pin to a partition's clock pin, 180 ps inside the partition (546 ps
 derated) and 49 ps of margin. The skew budget of 100 ps is 40 ps between
