@@ -42,10 +42,7 @@ collar_drive::size $collar 0.20 4
 # Repair hold with the collar nets and the read nets held, so that no delay cell goes between a register and
 # a bank pin. The repair must keep 80 ps of setup slack: without a margin it put an HB4 (about 50 ps at BC,
 # 120 ps at WC) on a feature output path of TR12 and left it at -115 ps. TR8's repair here ran for hours on a
-# gated-tree leaf that routing made late; with the short clock nets it took 43 minutes on TR12. The rounds are
-# bounded by cells, since hold repair takes no bound on its iterations: on TR20 the first round took the total
-# from -43,000 to -7,600 ps with its first 880 cells in about an hour, and its next 300 cells in 25 minutes
-# gained only 1,700 ps more; what is left goes to the routed ECO.
+# gated-tree leaf that routing made late; with the short clock nets it took 43 minutes on TR12.
 set read_nets {}
 foreach bank [[ord::get_db_block] getInsts] {
   if {[[$bank getMaster] getName] ne "fakeram_256x128"} continue
@@ -53,10 +50,10 @@ foreach bank [[ord::get_db_block] getInsts] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend read_nets [$iterm getNet] }
   }
 }
-proc repair_hold_held {read_nets buffer_percent} {
+proc repair_hold_held {read_nets} {
   foreach net $read_nets { $net setDoNotTouch 1 }
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-  if {[catch {repair_timing_helper -hold -setup_margin 80 -max_buffer_percent $buffer_percent} message]} {
+  if {[catch {repair_timing_helper -hold -setup_margin 80 -max_buffer_percent 5} message]} {
     utl::warn FLW 944 "hold repair stopped: $message"
   }
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
@@ -65,7 +62,7 @@ proc repair_hold_held {read_nets buffer_percent} {
   detailed_placement
   check_placement -verbose
 }
-repair_hold_held $read_nets 1.5
+repair_hold_held $read_nets
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
 # Repair hold once more on the routes that the new cells got. On TR12c the repair ended at -27.8 ps, and
@@ -73,7 +70,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 report_worst_slack -min
 global_route -start_incremental
-repair_hold_held $read_nets 0.5
+repair_hold_held $read_nets
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
 
 # report
