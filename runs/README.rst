@@ -441,7 +441,7 @@ estimates. Placement figures use placement parasitics and ideal clocks.
      - ``spine_buses.rst``
    * - TR20
      - ``azov_hge``
-     - TR19's placement; tree stage with the trunk beside the grid banks and a buffer at each partition clock pin; global route with setup repair; the first hold round, unbounded, was stopped after 88 minutes (TR20a), and a second run with the rounds bounded by cells followed (TR20b); not routed
+     - TR19's placement; tree stage with the trunk beside the grid banks and a buffer at each partition clock pin; global route with setup repair; the first hold round was stopped after 88 minutes (TR20a); a second run with the rounds bounded by cells (TR20b) repeated it and was stopped after about 110 minutes of hold repair at iteration 2,980 (-5,859 ps in all) without meeting the bound; not routed
      - -30.5 (global route, after setup repair, 1 endpoint)
      - 
      - -89.1 (global route, TR20a when stopped; total -5,873)

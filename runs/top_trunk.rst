@@ -108,8 +108,17 @@ write-data scan input (``u_occ_grid/gen_bank[4].u_bank/wdata_q[123]``) whose
 scan hop comes from a read-data register of the same bank on a clock about
 200 ps earlier. The run was stopped at iteration 2,260: its last 300 cells
 had gained 1,700 ps in 25 minutes, and about 1,400 endpoints were still to be
-visited. The stage now bounds each hold round by cells (1.5% of the
-instances, then 0.5%).
+visited.
+
+TR20b ran the stage again from the same tree-stage database with each hold
+round bounded by cells (1.5% of the instances, then 0.5%). It repeated TR20a
+move for move, and after about 110 minutes of hold repair had reached
+iteration 2,980 with 1,386 cells, -5,859 ps in all, without meeting the
+first bound: from iteration 2,260 on it gained 15 ps in 720 iterations,
+about 1.3 s each, visiting endpoints that it cannot mend. The length of a round follows the number of
+endpoints that miss, not the cells it puts in, so the bounds were taken back
+and TR20b was stopped. A bound on the time of hold repair on the global
+routes is an open item; TR21 starts it with fewer misses.
 
 Why the top registers come late
 -------------------------------
