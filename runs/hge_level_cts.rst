@@ -19,21 +19,21 @@ the timing update, and once on stale wires).
 Results
 -------
 
-========================= ============== ================
-Figure                    C5 (CTS)       G1 (global route)
-========================= ============== ================
-setup WNS / TNS at SS     +0.14 / 0 ps   -35.6 / -437 ps
-hold WNS at FF            -3.0 ps        -16.4 ps
-hold WNS at SS            +25.5 ps       -0.3 ps
-overflow                                 0 on every layer
-cells                     64,341         68,011 with taps
-cell and bank area        14,394 um2     14,500 um2
-utilization               58.7%          59.2%
+========================= =============== ================
+Figure                    C5 (CTS)        G1 (global route)
+========================= =============== ================
+setup WNS / TNS at SS     +0.14 / 0 ps    -35.6 / -437 ps
+hold WNS at FF            -3.0 ps         -16.4 ps
+hold WNS at SS            +25.5 ps        -0.3 ps
+overflow                                  0 on every layer
+cells                     64,341          68,011 with taps
+cell and bank area        14,394 um2      14,500 um2
+utilization               58.7%           59.2%
 hold buffers              7,578
 bank lead at FF           28.7 to 40.5 ps
-insertion at SS           294 to 539 ps  310 to 573 ps
+insertion at SS           294 to 539 ps   310 to 573 ps
 SLVT share                20%
-========================= ============== ================
+========================= =============== ================
 
 The insertion delay misses the partition's 180 ps budget by a factor of about
 three, and the registers spread over 245 ps, which also causes the setup miss
