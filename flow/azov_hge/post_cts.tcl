@@ -83,7 +83,39 @@ macro_pins::protect $collar
 estimate_parasitics -placement
 repair_design_helper
 collar_drive::size $collar 0.20 4 -placement
-detailed_placement
+
+# Net repair places its buffers along the net's tree, which may cross a partition, and a buffer left near
+# the middle of one lies farther from a free site than the placer's default reach (500 sites, 100 rows).
+# On TR22's first tree stage one such buffer, wire31319, failed placement (DPL-0036). The cells over a
+# block are listed, and placement is tried again with a reach of half a partition (78 um by 95 um).
+proc over_blocks {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend boxes [list [$inst getName] [$inst getBBox]] }
+  }
+  set found 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    lassign [$inst getLocation] x y
+    foreach entry $boxes {
+      lassign $entry name box
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        utl::info FLW 966 [format "tree stage: %s at (%.2f, %.2f) um lies over %s" [$inst getName] \
+          [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $name]
+        incr found
+        break
+      }
+    }
+  }
+  return $found
+}
+utl::info FLW 967 "tree stage: [over_blocks] cells lie over a block before placement"
+if {[catch {detailed_placement} message]} {
+  utl::warn FLW 968 "tree stage: placement failed at the default reach ($message), placed again at half a partition"
+  detailed_placement -max_displacement {1450 350}
+}
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

@@ -59,7 +59,12 @@ proc repair_hold_held {read_nets} {
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
   foreach net $read_nets { $net setDoNotTouch 0 }
   macro_pins::strip_read fakeram_256x128
-  detailed_placement
+  # Net repair may leave a buffer over a partition, beyond the placer's default reach; the tree stage
+  # gives the same fallback.
+  if {[catch {detailed_placement} message]} {
+    utl::warn FLW 969 "global-route stage: placement failed at the default reach ($message), placed again at half a partition"
+    detailed_placement -max_displacement {1450 350}
+  }
   check_placement -verbose
 }
 repair_hold_held $read_nets
