@@ -471,7 +471,7 @@ estimates. Placement figures use placement parasitics and ideal clocks.
      - ``top_trunk.rst``
    * - TR21
      - ``azov_hge``
-     - TR19's placement; tree stage with TC13's changes in the flow; global route not run in this session
+     - TR19's placement; tree stage with TC13's changes in the flow; its global route was never run, since the build folder was lost with the machine (TR22 follows on a new one)
      - 
      - 
      - 
@@ -479,3 +479,23 @@ estimates. Placement figures use placement parasitics and ideal clocks.
      - not routed
      - 
      - ``top_trunk.rst``
+   * - R10
+     - ``hge_level``
+     - R9 built again by make from the committed files (commit 1f09a52) on a new machine, to GDS, sign-off PASS
+     - +8.9 (sign-off, SS)
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 after the ECO route (27 iterations); sign-off DRC passed
+     - 8,654
+     - ``top_route.rst``
+   * - TR22
+     - ``azov_hge``
+     - the top of the current RTL built by make on a new machine from synthesis to GDS on R10's views (tree stage and routes on its tree-stage views), without the routed ECO; full sign-off run
+     - -63.0 (sign-off, SS)
+     - -239
+     - -26.6 (SS), -12.2 (TT), -13.3 (FF)
+     - 0 (first global route)
+     - 0 after the detailed route; sign-off DRC passed
+     - 10,646 (38,163 cells after synthesis)
+     - ``top_route.rst``
