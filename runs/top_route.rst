@@ -161,6 +161,10 @@ registers, and at FF on a ``u_realign`` feature register fed from
 database repairs (threshold swaps, delay cells and slew buffers at every
 corner), and it was not run.
 
+With ``signoff/pending`` brought to these misses (TR15's rows taken out),
+``signoff run --only slack,clocks,electrical`` on the same database ended
+with all three checks OPEN.
+
 The sign-off figures rest on the fakeram's typical-only view and on the
 partition's timing views: they are estimates.
 
